@@ -1,0 +1,357 @@
+Key-match interface
+===================
+
+The key-match subsystem ``keymatch`` takes one beat per cycle on the key bus and returns one
+result per accepted beat on the result bus, in order, exactly 14 cycles later. A beat is a
+lookup when ``key_len`` is 1 to 127 and a configuration packet (a command) when ``key_len`` is 0.
+There is one clock, ``clk``, and one reset, ``rst_n``. The number of ways is the top parameter
+``WAYS`` (default 8, range 5 to 8).
+
+This note is written so that a testbench can be built from it. Every number that a check needs
+is given here once.
+
+Top-level ports
+---------------
+
+========================  =====  ==========  ====================================================
+Port                      Dir    Bits        Use
+========================  =====  ==========  ====================================================
+``clk``                   in     1           core clock, 640 ps
+``rst_n``                 in     1           reset, low active, asynchronous assertion
+``key_valid``             in     1           a beat is present
+``key_data``              in     512         key bytes, byte ``i`` in bits ``8i+7..8i``
+``key_len``               in     7           key length in bytes; 0 marks a command
+``key_tag``               in     16          lookup tag, or the command header
+``key_ready``             out    1           beats are accepted
+``res_valid``             out    1           a result is present
+``res_hit``               out    1           lookup hit, or command accepted
+``res_index``             out    12          ``{way[2:0], bucket[7:0], slot}``
+``res_tag``               out    16          the beat's tag or command header
+``res_cfg``               out    1           the result answers a command
+``res_data``              out    32          read data or status of a command
+``bist_done``             out    1           the last BIST run has finished
+``bist_fail``             out    1           some macro failed the last BIST run
+``scan_en``               in     1           scan shift enable
+``test_mode``             in     1           test mode, every clock gate open
+``scan_in``               in     ``CHAINS``  scan chain inputs
+``scan_out``              out    ``CHAINS``  scan chain outputs
+========================  =====  ==========  ====================================================
+
+``CHAINS`` is ``WAYS * WAY_CHAINS + TOP_CHAINS`` (see the plan). In functional use ``scan_en``
+and ``test_mode`` are held low.
+
+Every output is driven from a register. While ``res_valid`` is low, ``res_hit``,
+``res_index``, ``res_tag``, ``res_cfg`` and ``res_data`` are all zero.
+
+Key bus
+-------
+
+A beat is accepted on a rising edge of ``clk`` when ``key_valid`` and ``key_ready`` are both
+high. A beat presented while ``key_ready`` is low is dropped and gives no result. The bus has no
+backpressure, so a new beat can be accepted on every edge.
+
+``key_ready`` is a level. It is low while the reset is asserted and during the table clear that
+follows it, and high at all other times, including during BIST.
+
+Every accepted beat gives exactly one result. If a beat is accepted on edge ``n``, its result
+is on the result bus (``res_valid`` high) in the cycle that follows edge ``n + 14``. The
+latency is measured from the key port to the result port, 14 clock edges, against the
+specification's limit of 16.
+
+Lookups
+-------
+
+A lookup with length ``L`` (``key_len`` = ``L``, 1 to 127) searches every way for the key
+formed by bytes 0 to ``L - 1`` of ``key_data``. Bytes at and past ``L`` are ignored (they are
+replaced by zero before the hash and every compare). An entry matches when it is valid, its
+stored length equals ``L`` and its stored key bytes equal the lookup's.
+
+======================  ===========================================================================
+Result field            Lookup result
+======================  ===========================================================================
+``res_hit``             1 on a hit
+``res_index``           on a hit, ``{way, bucket, slot}`` of the matching entry; on a miss,
+                        ``{3'b000, bucket, 1'b0}`` with the key's bucket
+``res_tag``             ``key_tag`` of the lookup
+``res_cfg``             0
+``res_data``            0
+======================  ===========================================================================
+
+Where several entries match, the lowest way wins, and within a way slot 0 wins. A lookup with
+``L`` above 64 is hashed like any other but never matches, because no entry longer than 64
+bytes can be inserted, so it is answered as a miss.
+
+Hash
+----
+
+The hash is CRC-32C (the Castagnoli polynomial, reflected form ``0x82F63B78``, initial value
+``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``) over 65 bytes: key bytes 0 to 63 after masking, then
+the length as one byte. For a lookup the length is ``key_len``, for an insert the header's
+length field. With ``crc`` the 32-bit result, the bucket is ``crc[7:0]`` and the fingerprint is
+``crc[31:16]``. As a check on the polynomial, the standard CRC-32C of the nine ASCII bytes
+``123456789`` is ``0xE3069283``.
+
+Table
+-----
+
+Each way holds 256 buckets of two slots, so the table holds ``WAYS * 512`` entries. Each entry
+has 32 bits of metadata and up to 64 key bytes.
+
+==========  ======  ===========================================
+Bits        Field   Meaning
+==========  ======  ===========================================
+31          valid   the entry is in use
+30..23      version incremented by every insert into the slot
+22..16      length  key length in bytes, 1 to 64
+15..0       fp      fingerprint of the key (``crc[31:16]``)
+==========  ======  ===========================================
+
+The two slots of a bucket share one 64-bit metadata word: slot 0 in bits 31..0 and slot 1 in
+bits 63..32. After reset and after BIST, every metadata word is zero, so the table is empty.
+The stored key bytes of an entry are only read for lengths that the metadata allows, so they
+have no reset value.
+
+Commands
+--------
+
+A beat with ``key_len`` = 0 is a command. ``key_tag`` is the header, and ``key_data`` the
+payload. Commands are never masked.
+
+=======  ===========  ========================================================================
+Bits     Field        Use
+=======  ===========  ========================================================================
+15..12   opcode       see below
+11..9    way          target way of insert, delete, metadata write and read entry
+8        slot         target slot of insert, delete and read entry
+7..0     argument     insert: key length in bits 6..0 (bit 7 must be 0); register commands:
+                      register address
+=======  ===========  ========================================================================
+
+======  ================  ====================================================================
+Code    Command           Payload and action
+======  ================  ====================================================================
+0       no-operation      nothing
+1       insert            ``key_data`` holds the key; it is masked to the header's length and
+                          hashed exactly as a lookup of that length, then written to
+                          ``(way, bucket, slot)`` with valid set, the new length and
+                          fingerprint, and the version read from the slot plus one (mod 256)
+2       delete            bucket in ``key_data[7:0]``; clears the valid bit of
+                          ``(way, bucket, slot)`` and keeps its other fields
+3       metadata write    bucket in ``key_data[71:64]``; writes ``key_data[63:0]`` as the whole
+                          metadata word (both slots) of ``(way, bucket)``
+4       read entry        bucket in ``key_data[7:0]``; returns the metadata of
+                          ``(way, bucket, slot)``
+5       register write    writes ``key_data[31:0]`` to the register at the argument address
+6       register read     returns the register at the argument address
+7       BIST start        starts BIST of all macros in every way
+8..15   (none)            refused
+======  ================  ====================================================================
+
+A command's result uses the same slot in the result stream as a lookup would.
+
+======================  ===========================================================================
+Result field            Command result
+======================  ===========================================================================
+``res_hit``             1 if the command was accepted, 0 if it was refused
+``res_index``           insert: ``{way, bucket, slot}`` with the hashed bucket; delete, metadata
+                        write, read entry: ``{way, bucket, slot}`` with the payload's bucket
+                        (slot 0 for a metadata write); other commands: 0
+``res_tag``             the header
+``res_cfg``             1
+``res_data``            accepted read entry or register read: the data; accepted other commands:
+                        0; refused: the status code below
+======================  ===========================================================================
+
+The fields of a refused command are computed as if it were accepted, except ``res_hit`` and
+``res_data``.
+
+======  =============  =======================================================================
+Code    Status         Cause (checked in this order)
+======  =============  =======================================================================
+2       BAD_OPCODE     opcode 8 to 15
+3       BAD_WAY        insert, delete, metadata write or read entry with way ``>= WAYS``
+4       BAD_LENGTH     insert with a length of 0 or above 64
+5       BAD_ADDRESS    register read of an unlisted address; register write of an unlisted or
+                       read-only address
+1       BUSY           insert, delete, metadata write, read entry or BIST start while BIST runs;
+                       insert or delete refused by its way's pending entries (see below)
+======  =============  =======================================================================
+
+A refused command changes nothing in the table or the registers, except that it is counted in
+``REFUSED`` (updates only) and that a refused insert or delete may let its way write back a
+pending word (not visible at the ports).
+
+Registers
+---------
+
+Registers are 32 bits wide. Read-only registers and unlisted addresses refuse writes with
+BAD_ADDRESS.
+
+=======  ==============  ======  =========  ===================================================
+Addr     Name            Access  Reset      Content
+=======  ==============  ======  =========  ===================================================
+0x00     CONTROL         rw      0x1        bit 0: counters enabled; bit 1: writing 1 clears
+                                            every counter (reads 0); other bits read 0
+0x01     STATUS          ro      --         bit 0: ready (``key_ready``); bit 1: BIST running;
+                                            bit 2: ``bist_done``; bit 3: ``bist_fail``;
+                                            bits 7..4: ``WAYS``
+0x02     LOOKUPS         ro      0          lookups answered
+0x03     HITS            ro      0          lookups answered as hits
+0x04     UPDATES         ro      0          inserts, deletes and metadata writes accepted
+0x05     REFUSED         ro      0          inserts, deletes and metadata writes refused
+                                            as BUSY
+0x06     SCRATCH         rw      0          free for software
+0x08     BIST_FAIL0      ro      0          fail bits 31..0
+0x09     BIST_FAIL1      ro      0          fail bits 63..32
+0x0A     BIST_FAIL2      ro      0          fail bits 71..64 in bits 7..0
+=======  ==============  ======  =========  ===================================================
+
+The counters wrap at 2^32 and count only while CONTROL bit 0 is set. They count results as they
+leave the result port. Register commands take effect in result order: a register read returns
+the state after every result ahead of it (counters included) and after every earlier register
+write. A register write that sets CONTROL bit 1 clears the counters after counting every
+earlier result, and a write that changes bit 0 applies from the next result onward.
+
+Fail bit ``9w + m`` belongs to macro ``m`` of way ``w``: ``m`` = 0 is the fingerprint bank and
+``m`` = ``1 + 2k + s`` the segment bank of stage ``k`` (0 to 3) and slot ``s``. Bits of ways
+at or above ``WAYS`` read 0.
+
+Updates and their ordering
+--------------------------
+
+Inserts, deletes and metadata writes are updates. Every lookup, read entry and update takes
+effect in the order of the beats: a lookup or read entry sees exactly the updates accepted
+before it and none after it. There is no window in which a half-written or half-deleted entry
+can be seen. An insert to an occupied slot replaces its entry. A delete of an empty slot is
+accepted and leaves the slot as it was.
+
+Each way keeps two pending entries for fingerprint words that have been changed but not yet
+written back to its fingerprint bank. They are invisible to lookups except through busy
+refusals, whose rule follows. It is stated per way ``w`` and per slot, where slot ``t`` is the
+beat accepted on edge ``t`` (or no beat). For way ``w``, slot ``t`` is
+
+* a *read* slot when it is a lookup outside BIST, or an accepted insert, delete or read entry
+  for way ``w``;
+* a *direct* slot when it is an accepted metadata write for way ``w``;
+* a *free* slot otherwise (no beat, or any other command, refused commands included).
+
+Each pending entry is empty or holds a bucket and the slot ``u`` of its last update. Per slot,
+in this order:
+
+1. An insert or delete for way ``w`` on a bucket that an entry holds updates that entry
+   (``u = t``). Otherwise it takes an empty entry. If neither entry is empty it is refused as
+   BUSY, and the slot then writes back the held entry with the smaller ``u``, which becomes
+   empty.
+2. A metadata write for way ``w`` on a bucket that an entry holds updates that entry
+   (``u = t``). Otherwise it is written straight to the bank. It is never refused, except
+   during BIST.
+3. In a free slot, the held entry with the smaller ``u`` is written back and becomes empty,
+   provided that ``u <= t - 2``.
+4. Reset and BIST empty both entries.
+
+With updates spread over two or more ways, every way gets a free slot within two slots of each
+update and no update is refused. A run of inserts or deletes to one way under a full lookup load
+gets no free slot, so the third is refused and its retry succeeds: each such update then costs
+two slots.
+
+BIST
+----
+
+A BIST start command runs March C- with a solid and a checkerboard background on all
+``WAYS * 9`` macros at once, then writes zero to every metadata word. ``bist_done`` falls on the
+edge that accepts the command and rises when every way has finished. From the BIST start to
+the rise of ``bist_done`` (the BIST window):
+
+* lookups accepted in the window are answered as misses;
+* inserts, deletes, metadata writes, read entries and further BIST starts are refused as BUSY;
+* register reads and writes and no-operations are served.
+
+A beat accepted on the edge after ``bist_done`` is first seen high, or later, is served
+normally, and finds an empty table. Lookups and updates accepted before the BIST start finish
+with the table as it was. ``bist_fail`` is the OR of all fail bits, which are cleared at each
+BIST start and set by any mismatch during the run. ``bist_done`` and ``bist_fail`` are low after
+reset. A BIST run takes under 5,500 cycles from the command at the key port to the rise of
+``bist_done``, against the specification's limit of 10,000.
+
+Reset
+-----
+
+There is one reset. ``rst_n`` is asserted asynchronously and must stay low for at least 4
+rising edges of ``clk``, with the clock running. Its release is synchronized inside.
+
+While ``rst_n`` is low, and from the second rising edge after it falls, ``key_ready`` and
+``res_valid`` are low. Beats in flight when the reset falls give no result. The reset clears
+the pending entries, the registers (to their reset values), ``bist_done`` and ``bist_fail``,
+and stops a BIST run. It does not clear the macros itself; instead, after its release every way
+writes zero to all 256 metadata words of its fingerprint bank. ``key_ready`` rises once every
+way has finished this clear, at most 300 cycles after ``rst_n`` rises. The first beat accepted
+is the one presented in the first cycle in which ``key_ready`` is high; any beat presented
+before is dropped without a result.
+
+Cases where requests meet
+-------------------------
+
+==================================================  ===========================================
+Case                                                Outcome
+==================================================  ===========================================
+Lookup and update on one bucket                     beat order decides: the lookup sees the
+                                                    table before the update if it came first,
+                                                    after it otherwise
+Two updates on one bucket, any distance             applied in beat order
+Updates to one way in consecutive slots             applied in order; busy refusals follow the
+                                                    pending rule above
+Insert refused as BUSY                              no part of the entry changes
+Metadata write on a bucket with a pending update    the write replaces the whole word, after the
+                                                    earlier update
+Read entry after an update on that bucket           sees the update
+Two matching entries                                lowest way, then slot 0
+Command to way ``>= WAYS``                          refused, BAD_WAY
+Insert with length 0 or above 64                    refused, BAD_LENGTH
+Lookup with ``key_len`` above 64                    a miss
+Opcode 8 to 15                                      refused, BAD_OPCODE
+Register write then read of one register            the read returns the written value
+Counter read among lookups                          counts every result ahead of the read
+Commands during BIST                                see BIST
+Beats during the post-reset clear                   dropped (``key_ready`` is low)
+BIST start in mid-traffic                           earlier beats finish on the old table
+==================================================  ===========================================
+
+Partition ports
+---------------
+
+Each way is the hardened partition ``keymatch_way``. Every partition input and output is
+registered inside the partition. Signals on the ``lk_`` and ``up_`` ports are driven by the
+top's broadcast registers, one cycle before the partition's input registers load them.
+
+==============  =====  ====  ==============================================================
+Port            Dir    Bits  Use
+==============  =====  ====  ==============================================================
+``clk``         in     1     core clock
+``rst_n``       in     1     registered reset from the top, synchronous, low active
+``lk_wake``     in     1     a beat for this way arrives on the next cycle
+``lk_valid``    in     1     lookup
+``lk_key``      in     512   masked key (lookup, insert); metadata word in bits 63..0
+                             (metadata write)
+``lk_len``      in     7     key length (lookup, insert)
+``lk_bucket``   in     8     bucket: hashed (lookup, insert) or from the payload
+``lk_fp``       in     16    fingerprint (lookup, insert)
+``up_valid``    in     1     command for this way
+``up_op``       in     2     0 insert, 1 delete, 2 metadata write, 3 read entry
+``up_slot``     in     1     target slot
+``bist_start``  in     1     BIST start, one cycle
+``mt_hit``      out    2     per slot: the lookup matched
+``mt_busy``     out    1     the insert or delete was refused, or the command came during BIST
+``mt_data``     out    32    read entry: the slot's metadata
+``mt_ready``    out    1     level: the post-reset clear has finished
+``bist_done``   out    1     level: the last run has finished
+``bist_fail``   out    9     per macro: fail bit of the last run
+``scan_en``     in     1     scan shift enable
+``test_mode``   in     1     test mode
+``scan_in``     in     ``WAY_CHAINS``  scan chain inputs
+``scan_out``    out    ``WAY_CHAINS``  scan chain outputs
+==============  =====  ====  ==============================================================
+
+A beat that is on the ``lk_`` and ``up_`` ports in cycle ``c`` is answered on the ``mt_`` ports
+in cycle ``c + 8``. In every other cycle ``mt_hit``, ``mt_busy`` and ``mt_data`` are zero.
+``lk_wake`` is high in the cycle before any cycle in which ``lk_valid``, ``up_valid`` or
+``bist_start`` is high.
