@@ -2,7 +2,7 @@ Key-match interface
 ===================
 
 The key-match subsystem ``keymatch`` takes one beat per cycle on the key bus and returns one
-result per accepted beat on the result bus, in order, exactly 14 cycles later. A beat is a
+result per accepted beat on the result bus, in order, exactly 15 cycles later. A beat is a
 lookup when ``key_len`` is 1 to 127 and a configuration packet (a command) when ``key_len`` is 0.
 There is one clock, ``clk``, and one reset, ``rst_n``. The number of ways is the top parameter
 ``WAYS`` (default 8, range 5 to 8).
@@ -54,8 +54,8 @@ backpressure, so a new beat can be accepted on every edge.
 follows it, and high at all other times, including during BIST.
 
 Every accepted beat gives exactly one result. If a beat is accepted on edge ``n``, its result
-is on the result bus (``res_valid`` high) in the cycle that follows edge ``n + 14``. The
-latency is measured from the key port to the result port, 14 clock edges, against the
+is on the result bus (``res_valid`` high) in the cycle that follows edge ``n + 15``. The
+latency is measured from the key port to the result port, 15 clock edges, against the
 specification's limit of 16.
 
 Lookups
@@ -123,7 +123,7 @@ Bits     Field        Use
 15..12   opcode       see below
 11..9    way          target way of insert, delete, metadata write and read entry
 8        slot         target slot of insert, delete and read entry
-7..0     argument     insert: key length in bits 6..0 (bit 7 must be 0); register commands:
+7..0     argument     insert: key length (1 to 64; a value above 64, bit 7 included, is refused); register commands:
                       register address
 =======  ===========  ========================================================================
 
@@ -170,7 +170,7 @@ Code    Status         Cause (checked in this order)
 ======  =============  =======================================================================
 2       BAD_OPCODE     opcode 8 to 15
 3       BAD_WAY        insert, delete, metadata write or read entry with way ``>= WAYS``
-4       BAD_LENGTH     insert with a length of 0 or above 64
+4       BAD_LENGTH     insert with an argument of 0 or above 64
 5       BAD_ADDRESS    register read of an unlisted address; register write of an unlisted or
                        read-only address
 1       BUSY           insert, delete, metadata write, read entry or BIST start while BIST runs;
@@ -268,9 +268,15 @@ the rise of ``bist_done`` (the BIST window):
 
 A beat accepted on the edge after ``bist_done`` is first seen high, or later, is served
 normally, and finds an empty table. Lookups and updates accepted before the BIST start finish
-with the table as it was. ``bist_fail`` is the OR of all fail bits, which are cleared at each
-BIST start and set by any mismatch during the run. ``bist_done`` and ``bist_fail`` are low after
-reset. A BIST run takes under 5,500 cycles from the command at the key port to the rise of
+with the table as it was. The fail bits of a run are loaded when its ways finish, and
+``bist_fail`` is their OR. ``bist_done`` and ``bist_fail`` are low after reset.
+
+Register reads see BIST in result order, like everything else: STATUS bits 1 and 2 and
+BIST_FAIL0 to BIST_FAIL2 change when the BIST start's own result is formed, and the fail bits of
+the previous run read as zero from then until the run finishes. The ``bist_fail`` port follows
+the fail bits, so it also clears about 15 cycles after the start, not on the accepting edge.
+Lookups answered as misses in the window count in LOOKUPS, and updates refused as BUSY in the
+window count in REFUSED. A BIST run takes under 5,500 cycles from the command at the key port to the rise of
 ``bist_done``, against the specification's limit of 10,000.
 
 Reset
@@ -328,10 +334,10 @@ Port            Dir    Bits  Use
 ==============  =====  ====  ==============================================================
 ``clk``         in     1     core clock
 ``rst_n``       in     1     registered reset from the top, synchronous, low active
-``lk_wake``     in     1     a beat for this way arrives on the next cycle
+``lk_wake``     in     1     a beat's control arrives on the next cycle
 ``lk_valid``    in     1     lookup
 ``lk_key``      in     512   masked key (lookup, insert); metadata word in bits 63..0
-                             (metadata write)
+                             (metadata write); one cycle after the control
 ``lk_len``      in     7     key length (lookup, insert)
 ``lk_bucket``   in     8     bucket: hashed (lookup, insert) or from the payload
 ``lk_fp``       in     16    fingerprint (lookup, insert)
@@ -351,7 +357,8 @@ Port            Dir    Bits  Use
 ``scan_out``    out    ``WAY_CHAINS``  scan chain outputs
 ==============  =====  ====  ==============================================================
 
-A beat that is on the ``lk_`` and ``up_`` ports in cycle ``c`` is answered on the ``mt_`` ports
-in cycle ``c + 8``. In every other cycle ``mt_hit``, ``mt_busy`` and ``mt_data`` are zero.
+The control ports (``lk_wake`` aside) carry a beat in cycle ``c``, and ``lk_key`` carries its key
+or metadata word one cycle later, in cycle ``c + 1``. The answer is on the ``mt_`` ports in cycle
+``c + 9``. In every other cycle ``mt_hit``, ``mt_busy`` and ``mt_data`` are zero.
 ``lk_wake`` is high in the cycle before any cycle in which ``lk_valid``, ``up_valid`` or
 ``bist_start`` is high.

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had only the requirements
+and the plan. Each finding below is a case that they worked through and that failed on the
+plan as it then stood. The table keeps the case, its severity, the fix now in the design (or
+why there is none) and the test or run that covers it. Where a covering test is not built yet,
+the entry says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Updates in consecutive slots to one way: the fingerprint word of the first exists only
+       240 ps after its read, too late for the next slot's write, and a second update finds the
+       first still unwritten. Under full lookup load every update needs two accesses of the
+       fingerprint bank and gets one.
+     - serious
+     - Two pending entries per way with a bypass, and the merge path loads the write-data
+       register, so write-back can start two slots after an update. Metadata writes need no
+       read. Three or more inserts or deletes confined to one way under full load still cost
+       two slots each: with one single-port bank and no write mask there is no fix, so this
+       stands as a listed limit.
+     - Murphi pipeline model; bench runs ``workload`` (alternating ways, no refusal) and
+       ``same_way`` (slots lost per update)
+   * - R2
+     - An insert refused as busy still wrote its segment banks, so the old entry's metadata
+       described a key whose segments were gone and its lookups missed.
+     - serious
+     - The refusal is decided when the update enters the way, before any segment write, and a
+       refused insert writes no segment bank.
+     - bench run ``collide`` (busy insert, then lookup of the old key)
+   * - R3
+     - An update accepted while its way's pending word was unwritten replaced that word, so the
+       earlier update was lost and a deleted key kept hitting.
+     - serious
+     - A held pending entry is never overwritten by another bucket. An update to a held bucket
+       merges into its entry, and an entry reloaded on the edge of its own write-back stays
+       held.
+     - Murphi pipeline model; bench runs ``collide`` and ``same_way``
+   * - R4
+     - A lone lookup after idle: the clock enable register sampled the wake signal on the same
+       edge that loaded the stage valid, so the gate dropped an edge and the hit was lost. From a
+       random start the enable could stay low and the way never left reset.
+     - serious
+     - The enable register loads the wake signal, the arriving beat, every stage valid, the
+       pending entries, clear and BIST activity and the way's reset.
+     - bench runs ``isolated`` and ``reset_random``; four-state reset simulation (not built
+       yet)
+   * - R5
+     - The root gate's enable register sat ahead of the clock tree, clocked 150 ps before the
+       other port registers, and failed the port skew limit by about 120 ps.
+     - serious
+     - The enable register sits on an ungated branch of the tree, balanced with the port
+       registers, and still has about half the period to reach the gate.
+     - partition sign-off, checks ``clocks`` and ``slack`` (not run yet)
+   * - R6
+     - A 50 um spine carried about 1,300 long nets west of the midpoint and was 89% full
+       before local wiring.
+     - serious
+     - Partitions sit flush with the die edges, which widens the spine to 76 um and about 2,600
+       tracks on M4 and M6.
+     - top-level global route and its congestion map (not run yet)
+   * - R7
+     - BIST started in mid-traffic took the macros while earlier lookups still had segment
+       reads to do, and a pending insert survived BIST, so the bypass showed an entry in an
+       empty table.
+     - serious
+     - Each way starts its engine once its stage valids are empty, and BIST start empties the
+       pending entries. From the BIST command to ``bist_done``, lookups miss and updates are
+       refused.
+     - Murphi command model; bench run ``bist``
+   * - R8
+     - Commands carry a length of 0, so masking every beat by ``key_len`` zeroed every payload.
+     - minor
+     - Lookups are masked by ``key_len``, inserts by their header's length, other commands not
+       at all.
+     - bench runs ``random`` and ``registers``
+   * - R9
+     - Two functional paths leave an SRAM and pass the BIST multiplexer ahead of a macro input
+       register (prefilter to the stage 0 read enable, fingerprint merge to the write-data
+       register).
+     - minor
+     - The BIST term enters at the first gate of each path, away from the late read data, and
+       both paths are named in the SRAM slack check.
+     - SRAM slack script at SS in func and bist (not built yet)
+   * - R10
+     - Eight segment macros and four channels filled 189.76 um of a 190 um outline, leaving no
+       core margin or halo.
+     - minor
+     - 13 um channels and an outline near 194 um, set from the first synthesis.
+     - partition floorplan and the floorplan check script
+   * - R11
+     - The kit's macro model ORs each write into the old word and drives X while idle, so the
+       project's four-state simulation would be wrong.
+     - minor
+     - The project has its own behavioural model of each macro, named as its model in the
+       sign-off configuration.
+     - every bench run; four-state reset simulation (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - All updates go to one way under full lookup load. Two inserts fill both pending entries,
+       the third is refused, and since its slot read the bank and every other slot is a lookup,
+       no entry is ever written back. Every retry is refused for as long as the load lasts.
+     - serious
+     - A refused insert or delete uses its own slot to write back the older pending entry, so
+       its retry is accepted. Such updates cost two slots each, as R1 states.
+     - Murphi pipeline model; bench run ``same_way``
+   * - S2
+     - In scan shift, every clock edge can write shifting data to a shifting address in every
+       SRAM, so memory contents and read data are unknown at capture and every key comparator
+       must be masked. A comparator stuck at "different" passes both BIST and scan.
+     - serious
+     - The macros' clock passes a gate that is closed while ``scan_en`` is high, so their
+       contents survive shifting. Scan patterns for the comparators write known words, then
+       read and capture.
+     - gate-level scan shift simulation (not built yet)

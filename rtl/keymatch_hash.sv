@@ -1,0 +1,93 @@
+// CRC-32C of the masked key and its length byte, split over two edges.
+module keymatch_hash (
+  input  logic         clk,
+  input  logic         test_mode,
+
+  input  logic         in_valid,
+  input  logic [511:0] in_key,
+  input  logic [6:0]   in_len,
+
+  input  logic         sum_valid,
+  output logic [7:0]   bucket,
+  output logic [15:0]  fingerprint
+);
+
+  localparam int BITS = 520;
+  localparam int HALF = 260;
+  localparam logic [31:0] POLY = 32'h82F63B78;
+
+  // COLUMN MASKS
+  // Bit p of row r says whether message bit p flips CRC bit r. Message bits
+  // enter LSB first, byte 0 first, and the length byte last.
+  function automatic logic [BITS-1:0] crc_row(input int row);
+    logic [31:0] column;
+    logic [BITS-1:0] mask;
+    column = POLY;
+    for (int p = BITS - 1; p >= 0; p--) begin
+      mask[p] = column[row];
+      column = (column >> 1) ^ (column[0] ? POLY : 32'h0);
+    end
+    return mask;
+  endfunction
+
+  // CRC of an all-zero message, initial value and final inversion included
+  function automatic logic [31:0] crc_offset();
+    logic [31:0] state;
+    state = 32'hFFFFFFFF;
+    for (int p = 0; p < BITS; p++) begin
+      state = (state >> 1) ^ (state[0] ? POLY : 32'h0);
+    end
+    return ~state;
+  endfunction
+
+  localparam logic [31:0] OFFSET = crc_offset();
+
+  logic [BITS-1:0] message;
+  logic [23:0]     low_next;
+  logic [23:0]     high_next;
+  logic [23:0]     low_sum;
+  logic [23:0]     high_sum;
+  logic [23:0]     crc_used;
+  logic            sum_clk;
+  logic            result_clk;
+
+  assign message = {1'b0, in_len, in_key};
+
+  // PARTIAL SUMS
+  // Only CRC bits 7..0 and 31..16 are used, so bits 15..8 are not built.
+  for (genvar k = 0; k < 24; k++) begin : term
+    localparam int ROW = (k < 8) ? k : k + 8;
+    localparam logic [BITS-1:0] MASK = crc_row(ROW);
+
+    assign low_next[k] = ^(message[HALF-1:0] & MASK[HALF-1:0]);
+    assign high_next[k] = ^(message[BITS-1:HALF] & MASK[BITS-1:HALF]);
+  end
+
+  keymatch_clock_gate u_sum_gate (
+    .clk_in      (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .clk_out     (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    low_sum <= low_next;
+    high_sum <= high_next;
+  end
+
+  // COMBINE
+  assign crc_used = low_sum ^ high_sum ^ {OFFSET[31:16], OFFSET[7:0]};
+
+  keymatch_clock_gate u_result_gate (
+    .clk_in      (clk),
+    .enable      (sum_valid),
+    .test_enable (test_mode),
+    .clk_out     (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    fingerprint <= crc_used[23:8];
+    bucket <= crc_used[7:0];
+  end
+
+endmodule
