@@ -1,0 +1,46 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Shift mode: scan shift and test mode are on, so every clock gate is open.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# PORT LOADS
+source /opt/signoff/sdc.tcl
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set outside [at_mean_arrival clk]
+
+# TEST CONTROLS
+# Case analysis holds these in every mode. Layout leaves them free, and times them by this budget.
+set_input_delay {*}$outside -max 2000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# OTHER PORTS
+# They hold still while the chains shift, and get the scan ports' budget.
+set other_inputs [get_ports {key_valid key_data* key_len* key_tag*}]
+set_input_delay {*}$outside -max 2000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set other_outputs [get_ports {key_ready res_* bist_done bist_fail}]
+set_output_delay {*}$outside -max 2000 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs
+
+# RESET
+# rst_n is asserted asynchronously and released through the two-flop synchronizer, so it has no
+# clocked budget. Its wire keeps a bound of one functional period and no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 640
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,114 @@
+# PATHS
+# The recipes come from tools/tools.mk, which is included first.
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build
+SYNTH_DIR = $(BUILD)/synth
+WAY_DIR = $(BUILD)/keymatch_way
+
+export FLOW_DIR
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+WAY_SOURCES ?= rtl/keymatch_pkg.sv $(wildcard rtl/keymatch_way*.sv) rtl/keymatch_clock_gate.sv \
+  $(wildcard rtl/keymatch_sram_*.sv)
+TOP_SOURCES ?= rtl/keymatch_pkg.sv $(filter-out rtl/keymatch_pkg.sv,$(wildcard rtl/keymatch*.sv))
+
+# Synthesis and layout read the bist constraints. They hold every func path at the same clock, and
+# the BIST engine's paths, which func holds constant, besides.
+WAY_SDC ?= constraints/keymatch_way.bist.sdc
+TOP_SDC ?= constraints/keymatch.bist.sdc
+
+# SYNTHESIS
+$(SYNTH_DIR)/keymatch_way.v: $(WAY_SOURCES) $(WAY_SDC) $(TOOLS_DIR)synth.tcl
+	$(call synthesize,keymatch_way,$@,$(WAY_SDC),$(WAY_SOURCES))
+
+# The top's reset synchronizer needs the one flop with an asynchronous clear. It has no scan twin
+# and stays out of the chains. The partitions are timed by their slow view once it is written.
+WAY_SLOW_VIEW = $(wildcard $(BUILD)/keymatch_way/abstract/keymatch_way_SS.lib)
+$(SYNTH_DIR)/keymatch.v: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(WAY_SLOW_VIEW)
+	$(call synthesize,keymatch,$@,$(TOP_SDC),$(TOP_SOURCES),keymatch_way,DFFASRHQNx1_*,$(WAY_SLOW_VIEW))
+
+# PARTITION SETTINGS
+define way_settings
+$1: export DESIGN = keymatch_way
+$1: export SDC = $(WAY_SDC)
+$1: export REPORTS = $(WAY_DIR)/reports
+$1: export CORNER ?= SS
+$1: export MIN_ROUTING_LAYER = M2
+$1: export MAX_ROUTING_LAYER = M6
+$1: export LAYER_LIMIT = M6
+$1: export CORE_UTILIZATION = 62
+$1: export CORE_MARGIN = 1.08
+$1: export STAGE_CHANNEL = 13.0
+$1: export MACRO_HALO = 1.0
+$1: export TAP_CELL = TAPCELL_ASAP7_75t_R
+$1: export TAP_DISTANCE = 25
+$1: export BANK_PATTERN = g_stage\[(\d)\]\..*g_bank\[(\d)\]
+$1: export WAY_CHAINS = 6
+$1: export CHAIN_LIMIT = 800
+$1: export PLACE_DENSITY = 0.60
+endef
+$(eval $(call way_settings,$(WAY_DIR)/%))
+$(eval $(call way_settings,way_check))
+
+# PARTITION STAGES
+# Each stage reads the database of the one before, so a changed script reruns from its own stage.
+WAY_COMMON = $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/report.tcl
+
+$(WAY_DIR)/1_floorplan.odb: $(SYNTH_DIR)/keymatch_way.v $(FLOW_DIR)/way/1_floorplan.tcl $(WAY_COMMON)
+	$(call layout_stage,$(FLOW_DIR)/way/1_floorplan.tcl,$<,$@,$(WAY_DIR)/logs/1_floorplan.log)
+$(WAY_DIR)/2_pdn.odb: $(WAY_DIR)/1_floorplan.odb $(FLOW_DIR)/way/2_pdn.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/2_pdn.tcl,$<,$@,$(WAY_DIR)/logs/2_pdn.log)
+$(WAY_DIR)/3_pins.odb: $(WAY_DIR)/2_pdn.odb $(FLOW_DIR)/way/3_pins.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/3_pins.tcl,$<,$@,$(WAY_DIR)/logs/3_pins.log)
+$(WAY_DIR)/4_scan.odb: $(WAY_DIR)/3_pins.odb $(FLOW_DIR)/way/4_scan.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/4_scan.tcl,$<,$@,$(WAY_DIR)/logs/4_scan.log)
+$(WAY_DIR)/5_global.odb: $(WAY_DIR)/4_scan.odb $(FLOW_DIR)/way/5_global.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/5_global.tcl,$<,$@,$(WAY_DIR)/logs/5_global.log)
+$(WAY_DIR)/6_detail.odb: $(WAY_DIR)/5_global.odb $(FLOW_DIR)/way/6_detail.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/6_detail.tcl,$<,$@,$(WAY_DIR)/logs/6_detail.log)
+$(WAY_DIR)/6_detail.def: $(WAY_DIR)/6_detail.odb
+$(WAY_DIR)/6_detail.png: $(WAY_DIR)/6_detail.def $(FLOW_DIR)/common/picture.tcl
+	$(call picture,$(FLOW_DIR)/common/picture.tcl,$<,$@)
+
+# FLOORPLAN AND SCAN TARGETS
+WAY_CHECK_DEF ?= $(WAY_DIR)/6_detail.def
+way_check: $(WAY_CHECK_DEF)
+	DEF=$< $(VIEWER) scripts/check_floorplan.tcl
+
+way_equivalence: $(SYNTH_DIR)/keymatch_way.v
+	$(call prove_equal,keymatch_way,$<,$(WAY_SOURCES),$(WAY_DIR)/equivalence)
+
+way_synth: $(SYNTH_DIR)/keymatch_way.v
+way_floorplan: $(WAY_DIR)/1_floorplan.odb
+way_pdn: $(WAY_DIR)/2_pdn.odb
+way_pins: $(WAY_DIR)/3_pins.odb
+way_scan: $(WAY_DIR)/4_scan.odb
+way_global: $(WAY_DIR)/5_global.odb
+way_detail: $(WAY_DIR)/6_detail.odb
+way_place: $(WAY_DIR)/6_detail.png
+top_synth: $(SYNTH_DIR)/keymatch.v
+.PHONY: way_check way_equivalence way_synth way_floorplan way_pdn way_pins way_scan way_global way_detail way_place top_synth
+
+# ABSTRACT
+# Each corner's view is written in a session of its own, from constraints without the port drivers,
+# whose delay would otherwise count into every arc of the view. The slow session writes the LEF too.
+WAY_ABSTRACT = $(WAY_DIR)/abstract
+WAY_VIEW_SOURCE ?= $(WAY_DIR)/6_detail.odb
+WAY_CORNERS = SS TT FF
+
+$(WAY_ABSTRACT)/keymatch_way.views.sdc: $(WAY_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+define way_view
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: $(WAY_VIEW_SOURCE) $(WAY_ABSTRACT)/keymatch_way.views.sdc $(FLOW_DIR)/way/abstract.tcl
+	$$(call layout_stage,$(FLOW_DIR)/way/abstract.tcl,$(WAY_VIEW_SOURCE),$$@,$(WAY_DIR)/logs/abstract_$1.log)
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: export CORNER = $1
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: export SDC = $(WAY_ABSTRACT)/keymatch_way.views.sdc
+endef
+$(foreach corner,$(WAY_CORNERS),$(eval $(call way_view,$(corner))))
+$(WAY_ABSTRACT)/keymatch_way.lef: $(WAY_ABSTRACT)/keymatch_way_SS.lib
+
+way_abstract: $(WAY_ABSTRACT)/keymatch_way.lef $(foreach corner,$(WAY_CORNERS),$(WAY_ABSTRACT)/keymatch_way_$(corner).lib)
+.PHONY: way_abstract
