@@ -1,0 +1,84 @@
+{
+  "top": "keymatch_way",
+  "files": [
+    "rtl/keymatch_pkg.sv",
+    "rtl/keymatch_clock_gate.sv",
+    "rtl/keymatch_sram_256x64.sv",
+    "rtl/keymatch_sram_256x128.sv",
+    "rtl/keymatch_way_bist.sv",
+    "rtl/keymatch_way_clock.sv",
+    "rtl/keymatch_way_fingerprint.sv",
+    "rtl/keymatch_way_keypipe.sv",
+    "rtl/keymatch_way_reply.sv",
+    "rtl/keymatch_way_segment.sv",
+    "rtl/keymatch_way.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "keymatch_tb",
+    "files": [
+      "rtl/keymatch_bist_collect.sv",
+      "rtl/keymatch_broadcast.sv",
+      "rtl/keymatch_combine.sv",
+      "rtl/keymatch_command.sv",
+      "rtl/keymatch_delay_line.sv",
+      "rtl/keymatch_hash.sv",
+      "rtl/keymatch_ingress.sv",
+      "rtl/keymatch_registers.sv",
+      "rtl/keymatch_reset_sync.sv",
+      "rtl/keymatch_reset_tree.sv",
+      "rtl/keymatch.sv",
+      "model/keymatch_ref.sv",
+      "tb/keymatch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.way[0].u_part",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=same_way +seed=2",
+      "+test=random +seed=3",
+      "+test=collide +seed=4",
+      "+test=isolated +seed=5",
+      "+test=bist +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/keymatch_ref.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/keymatch_way.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,205 @@
+Key-match subsystem plan
+========================
+
+The key-match subsystem takes one key per cycle from an ingress pipe of the switch, looks it up
+in a set-associative table and returns a hit flag, a 12-bit entry index and the key's tag. The
+clock is the pipe's 512-bit word rate, 1.5625 GHz (640 ps), on ASAP7. The top level
+``keymatch`` holds the hasher, the broadcast, the combiner, the configuration controller and
+the BIST collector. ``WAYS`` identical hardened partitions ``keymatch_way`` each hold one way of
+the table in nine SRAM macros. What is seen at the ports and registers is specified in
+``interface.rst``. This note gives the structure behind it, its sizes and its budgets.
+
+Pipeline
+--------
+
+Edges count from the key-in register (edge 0) to the result-out register (edge 15), so the
+latency is 15 cycles against the specification's limit of 16.
+
+=====  ======  ==============================================================================
+Edge   Level   Register
+=====  ======  ==============================================================================
+0      top     key-in: key, length, tag, valid; BIST window decode
+1      top     first half of the CRC-32C partial sums; command decode and checks
+2      top     CRC-32C result: bucket and fingerprint; send decisions; ``lk_wake``
+3      top     control broadcast bank at the spine midpoint
+4      top     key broadcast bank at the spine midpoint
+4      way     control input registers
+5      way     key input register; fingerprint bank input registers, pending-entry reservation
+               and busy decision
+6      way     fingerprint bank read or write
+7      way     prefilter per slot, merge into a pending entry; stage 0 segment bank inputs
+8..11  way     segment bank reads of stages 0 to 3 (inputs loaded one edge earlier)
+9..12  way     segment compares of stages 0 to 3; edge 12 drives ``mt_hit``
+13     top     match return at the egress
+14     top     combiner, register file and counters
+15     top     result-out
+=====  ======  ==============================================================================
+
+The architecture's first pipeline had 14 edges, with the fingerprint bank's input registers at
+the partition's ports. The pending-entry decision then sat between the ports and those registers,
+about 11 to 14 gates after a 384 ps input delay, and failed by 235 ps in the first synthesis. Every
+partition input now goes straight into a plain register, and the key follows its control by one
+cycle, so the key needs no extra stage inside the eight partitions. The cost is one cycle of
+latency and one 512-bit register bank at the top.
+
+Every SRAM input pin is driven straight from a register, and the BIST multiplexer sits ahead of
+that register, so BIST adds nothing to a functional path into a macro. Read data goes through
+the compare logic to a register in the same cycle.
+
+Bytes past a key's length are zeroed ahead of the key-in register, so the hash and every
+compare see the masked key. A lookup is masked by ``key_len``, an insert by the length in its
+header, and other commands are not masked.
+
+Way partition
+-------------
+
+Each way holds 256 buckets of two slots in nine macros, all addressed by the bucket.
+
+=================  =====  =======================================================================
+Macro              Count  Content
+=================  =====  =======================================================================
+fakeram_256x64     1      fingerprint bank: per slot valid, version, length and fingerprint
+fakeram_256x128    8      segment banks: stage ``k``, slot ``s`` holds key bytes ``16k`` to
+                          ``16k + 15`` of the slot's entry
+=================  =====  =======================================================================
+
+The fingerprint bank prefilters. Segment bank ``(k, s)`` is read only when slot ``s`` matched
+on valid, fingerprint and length and the key is longer than ``16k`` bytes, so a lookup reads
+at most nine macros a cycle. A slot hits when every segment within the key's length compares
+equal.
+
+Updates travel the pipeline in their own slot and write each bank at the stage where a lookup
+would read it. A lookup ahead of an update reads only old contents and a lookup behind it only
+new ones, so inserts, replacements and deletes are atomic for every lookup.
+
+The fingerprint word holds both slots and the macros have no write mask, so an insert or a
+delete reads the word (edge 6) and merges its slot into it (edge 7). The merged word goes into
+one of two pending entries of the way. Every later reader of that bucket takes the pending word
+in place of the macro's output, as long as the entry holds it. The same merge path loads the
+bank's write-data register, so an entry can be written back from the second slot after its
+last update onward, in any slot that does not use the way's fingerprint bank. The exact rule,
+including refusal as BUSY when both entries hold other buckets, is given in ``interface.rst``.
+It was model-checked before the update logic was written (``model_check.rst``).
+
+The reservation and the busy decision are taken on the edge after the update enters the way
+(edge 5), from
+the entries and the updates still in flight. This keeps the refusal ahead of every segment
+write, so a refused insert writes nothing (R2). A refused update uses its own slot to write
+back the older entry (S1), because under full lookup load there is no other free slot.
+
+Metadata writes need no read. A metadata write to a bucket that an entry holds replaces the
+entry's word. Otherwise it is written straight into the bank in its own slot.
+
+Two functional paths leave an SRAM and pass a BIST multiplexer ahead of a macro input
+register: the prefilter into the stage 0 read enable, and the fingerprint merge into the
+write-data register. In both the BIST term enters at the first gate, away from the late read
+data.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``. ``rst_n`` passes a two-flop synchronizer in the top (asynchronous
+assertion, synchronous release), and a register next to each way distributes it. Inside a way
+the reset is synchronous. Only control state and valid bits are reset. After reset every way
+clears its fingerprint bank in 256 cycles while ``key_ready`` stays low.
+
+Each way's clock tree hangs below one root clock gate next to its ``clk`` pin. The gate's
+enable register loads ``lk_wake`` (sent one cycle ahead of the beat), the arriving beat, every
+stage valid, the pending entries, clear and BIST activity and the way's reset. An isolated beat
+keeps the clock for its whole passage, and a way in reset always has a clock (R4). The enable
+register sits on an ungated branch balanced with the port registers, so it meets the port skew
+limit, and its path to the gate still has about half the period (R5). Stage registers have their
+own gates on the stage valid. The macros' clock passes one more gate that is closed while
+``scan_en`` is high, so that shifting cannot write the macros (S2). ``test_mode`` opens every
+other gate.
+
+=======  ==========  ==================================================================
+Mode     Clock       Case analysis
+=======  ==========  ==================================================================
+func     640 ps      ``scan_en`` = 0, ``test_mode`` = 0, BIST engines idle
+shift    10 ns       ``scan_en`` = 1, ``test_mode`` = 1
+bist     640 ps      ``scan_en`` = 0, ``test_mode`` = 0, BIST engines own the macro inputs
+=======  ==========  ==================================================================
+
+Test
+----
+
+Each way has one BIST engine for its nine macros. It runs March C- (10 operations a word) with
+a solid and a checkerboard background on all nine at once, then writes zero to every
+fingerprint word. One background takes 2,560 cycles, so a run takes 2 x 2,560 + 256 = 5,376
+cycles in the engine, plus the pipeline drain before it starts and the collection after it,
+against the specification's limit of 10,000.
+
+Scan flops are the kit's SDFH cells, which have only an inverted output, so chains invert.
+Chains stay within one level. Each way has its own six chains, wired straight to top scan
+ports, and the top has six of its own. No chain holds more than 800 flops.
+
+Port budgets
+------------
+
+Every partition port is registered inside the partition, and on the top's side each is driven
+or captured by a register of the top (the broadcast banks at the spine midpoint, the match return
+registers at the egress). A path across the boundary is therefore one register-to-register
+cycle of 640 ps, of which 620 ps remain after the setup uncertainty.
+
+We give the top 60% of the period and the partition 40%:
+
+=================================  ===============================
+Item                               Budget
+=================================  ===============================
+Partition input delay              384 ps maximum, 0 ps minimum
+Partition output delay             384 ps maximum, 0 ps minimum
+Time left inside the partition     256 ps, 236 ps after uncertainty
+Every port in shift mode           2,000 ps of 10 ns
+=================================  ===============================
+
+The top's share is the larger because its side holds the longest wires of either level, from the
+broadcast banks at the spine midpoint to the pins of the outermost ways (up to about 400 um),
+after the register's clock-to-output. Inside the partition an input passes a port buffer to its
+register, and an output passes the register's clock-to-output, an inverter and a port buffer
+(about 200 ps as placed at SS), so 236 ps holds both.
+
+Delays count from the mean clock arrival at the partition's registers, so neither level's
+insertion delay eats into the other's share. Minimum delays are 0, so hold at the ports is
+checked against a boundary with no delay outside.
+
+At the top, the key inputs have 290 ps and the results 255 ps of the period outside, as the
+specification gives. Reset, test controls, ``key_ready`` and the BIST status take the same
+budgets. ``rst_n`` is asserted asynchronously and is bounded only by one period to the
+synchronizer.
+
+SRAM paths
+----------
+
+A macro's read data is valid 218 ps after its clock on the typical-only view, which carries a
+10% derate, so 240 ps. With 20 ps of uncertainty, the capturing register's setup (about 30 ps at
+SS) and the 25 ps of slack that the specification keeps on every functional SRAM path, about
+325 ps remain for the compare logic and its wires. The worst of these paths (a segment compare)
+had 41 ps of slack after placement. The macro inputs come straight from registers, with 50 ps of
+setup and 50 ps of hold at every corner, so their paths are short and need hold buffers rather
+than speed.
+
+Partition floorplan
+-------------------
+
+The partition is set by its macros. Eight 256x128 banks (16.72 x 84 um) form one row flush with
+the partition's outer edge, in stage order from west to east. The two banks of a stage face each
+other (slot 0 mirrored MY, slot 1 R0, since the pins are on a macro's west edge) across a logic
+channel that holds the stage's bank input registers and compare logic. Neighbouring stages' banks
+stand back to back. The fingerprint bank (16.72 x 42 um) sits below stage 0 in the band between
+the macro row and the pin edge, which also holds the key pipeline. Pins are on the south edge
+only, the pins of key segment ``k`` under stage ``k`` and the match outputs under stage 3.
+
+The first synthesis gave 1,800 um2 of cells (flops counted at scan-flop size), 11,938 um2 of
+macros and about 96 um2 of taps, so 62% utilization asks for a core of 22,400 um2.
+
+* Height: the macro row (84 um), the fingerprint bank below it (42 um) and the halos (4 x 1 um)
+  give 130.14 um (482 rows).
+* Width: 8 x 16.72 um of banks and four channels. With the planned 13 um channels the core
+  would be 185.76 um wide and only 57.7% full, because the cell area is about a third of the
+  architecture's estimate. Channels of 10 um give a core of 173.77 x 130.14 um at 61.2%
+  before placement and 61.7% after it.
+* Die: the core plus a margin of 1.08 um on each side, 175.93 x 132.30 um.
+
+A 10 um channel still holds about 280 vertical tracks on M3 for the 534 macro pins that face it,
+which reach the channel on M4.
