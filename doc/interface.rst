@@ -240,14 +240,19 @@ in this order:
 
 1. An insert or delete for way ``w`` on a bucket that an entry holds updates that entry
    (``u = t``). Otherwise it takes an empty entry. If neither entry is empty it is refused as
-   BUSY, and the slot then writes back the held entry with the smaller ``u``, which becomes
-   empty.
+   BUSY, and the slot then writes back the held entry with the smaller ``u``.
 2. A metadata write for way ``w`` on a bucket that an entry holds updates that entry
-   (``u = t``). Otherwise it is written straight to the bank. It is never refused, except
-   during BIST.
-3. In a free slot, the held entry with the smaller ``u`` is written back and becomes empty,
-   provided that ``u <= t - 2``.
-4. Reset and BIST empty both entries.
+   (``u = t``). Otherwise it is written straight to the bank. It is never refused, except during
+   BIST.
+3. In a free slot, the held entry with the smaller ``u`` is written back, provided that
+   ``u <= t - 2``.
+4. An entry written back in slot ``t`` is empty from slot ``t + 1`` on. Slot ``t + 1`` can take
+   it for any bucket, a metadata write in slot ``t + 1`` on its bucket goes straight to the bank,
+   and it is never written back a second time.
+5. Reset and BIST empty both entries.
+
+Two free slots in a row therefore write back both entries, the older first, and an update
+refused as BUSY and retried in the next slot is accepted.
 
 With updates spread over two or more ways, every way gets a free slot within two slots of each
 update and no update is refused. A run of inserts or deletes to one way under a full lookup load
@@ -270,6 +275,11 @@ A beat accepted on the edge after ``bist_done`` is first seen high, or later, is
 normally, and finds an empty table. Lookups and updates accepted before the BIST start finish
 with the table as it was. The fail bits of a run are loaded when its ways finish, and
 ``bist_fail`` is their OR. ``bist_done`` and ``bist_fail`` are low after reset.
+
+Lookups and updates accepted in the BIST window are answered by the top and never reach a way.
+The window ends in the first cycle in which every way's own ``bist_done`` is high after having
+been low since the BIST start was accepted. A way whose ``bist_done`` is low when the command is
+accepted, as after reset, counts as having been low.
 
 Register reads see BIST in result order, like everything else: STATUS bits 1 and 2 and
 BIST_FAIL0 to BIST_FAIL2 change when the BIST start's own result is formed, and the fail bits of
@@ -319,6 +329,9 @@ Register write then read of one register            the read returns the written
 Counter read among lookups                          counts every result ahead of the read
 Commands during BIST                                see BIST
 Beats during the post-reset clear                   dropped (``key_ready`` is low)
+Update in the slot after a write-back of its way    takes the entry that was written back
+Two BIST starts in a row                            the second is refused as BUSY, because it
+                                                    falls in the first one's window
 BIST start in mid-traffic                           earlier beats finish on the old table
 ==================================================  ===========================================
 
@@ -360,5 +373,9 @@ Port            Dir    Bits  Use
 The control ports (``lk_wake`` aside) carry a beat in cycle ``c``, and ``lk_key`` carries its key
 or metadata word one cycle later, in cycle ``c + 1``. The answer is on the ``mt_`` ports in cycle
 ``c + 9``. In every other cycle ``mt_hit``, ``mt_busy`` and ``mt_data`` are zero.
+``lk_valid`` and ``up_valid`` are low from the cycle in which ``bist_start`` is high until the
+way's ``bist_done`` is high again, and during the way's post-reset clear (a command that came
+then would be answered with ``mt_busy``). A way's ``bist_done`` falls within two cycles after
+``bist_start`` and stays low for the whole run, at least 5,000 cycles.
 ``lk_wake`` is high in the cycle before any cycle in which ``lk_valid``, ``up_valid`` or
 ``bist_start`` is high.
