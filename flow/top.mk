@@ -7,7 +7,7 @@ TOP_SCRIPTS = $(FLOW_DIR)/top
 define top_settings
 $1: THREADS = 4
 $1: export DESIGN = keymatch
-$1: export SDC = constraints/keymatch.func.sdc
+$1: export SDC = $(TOP_SDC)
 $1: export REPORTS = $(TOP_DIR)/reports
 $1: export CORNER ?= SS
 $1: export PARTITION = keymatch_way
@@ -34,6 +34,7 @@ $1: export IO_PLACER_H = M4 M6
 $1: export IO_PLACER_V = M5
 $1: export REGION_DENSITY = 0.35
 $1: export REGION_MIN_WIDTH = 20
+$1: export BANK_BAND = 20
 $1: export WEST_REGISTERS = u_ingress.*
 $1: export BANK_REGISTERS = u_broadcast.*
 $1: export EAST_REGISTERS = u_combine.res_*
@@ -51,7 +52,7 @@ $(eval $(call top_settings,$(TOP_DIR)/%))
 TOP_COMMON = $(TOP_SCRIPTS)/load.tcl $(FLOW_DIR)/common/report.tcl
 TOP_VIEWS = $(WAY_ABSTRACT)/keymatch_way.lef $(WAY_ABSTRACT)/keymatch_way_SS.lib
 
-$(TOP_DIR)/1_floorplan.odb: $(SYNTH_DIR)/keymatch.v $(TOP_VIEWS) constraints/keymatch.func.sdc \
+$(TOP_DIR)/1_floorplan.odb: $(SYNTH_DIR)/keymatch.v $(TOP_VIEWS) $(TOP_SDC) \
     $(TOP_SCRIPTS)/1_floorplan.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP_SCRIPTS)/1_floorplan.tcl,$<,$@,$(TOP_DIR)/logs/1_floorplan.log)
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/2_pdn.tcl

@@ -34,6 +34,22 @@ sdc = ["constraints/keymatch.shift.sdc"]
 name = "bist"
 sdc = ["constraints/keymatch.bist.sdc"]
 
+# SCAN PORTS IN FUNCTION MODES
+# Scan data carries nothing outside shift, so its ports take no time outside the block there.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # OTHER PORTS
 # Reset, test controls, ready and BIST status take the key and result budgets, and every port
 # takes the scan budget in shift mode.

@@ -43,35 +43,43 @@ set_io_pin_constraint -pin_names [port_names key_*] -region left:[span $spine_bo
 set_io_pin_constraint -pin_names [port_names res_*] -region right:[span $spine_bottom $spine_top]
 
 # SOUTH EDGE
-# Scan ports of a partition take the channel on its side of the die centre.
-# The clock, reset, test and BIST ports and the top's own chains take the
-# centre channel, and the clock stands in its middle.
-set west_ports {}
-set east_ports {}
-set centre_ports [concat [port_names rst_n] [port_names scan_en] [port_names test_mode] [port_names bist_*]]
+# A partition's scan port takes the channel nearest to its pin on the
+# partition, which keeps its wire down the channel short. The clock, reset,
+# test and BIST ports and the top's own chains take the centre channel, and
+# the clock stands in its middle.
+set centre_channel [lindex $channels [expr {[llength $channels] / 2}]]
+set channel_ports [dict create]
+dict set channel_ports [lsearch -exact $channels $centre_channel] \
+  [concat [port_names rst_n] [port_names scan_en] [port_names test_mode] [port_names bist_*]]
 foreach port [concat [port_names scan_in*] [port_names scan_out*]] {
-  set way ""
+  set pin_x ""
   set net [[$block findBTerm $port] getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      if {[dict exists $way_of_inst $name]} {
-        set way [dict get $way_of_inst $name]
+      if {[dict exists $way_of_inst [[$iterm getInst] getName]]} {
+        set box [$iterm getBBox]
+        set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       }
     }
   }
-  if {$way eq ""} {
-    lappend centre_ports $port
-  } elseif {$way % 4 < 2} {
-    lappend west_ports $port
-  } else {
-    lappend east_ports $port
+  set chosen [lsearch -exact $channels $centre_channel]
+  if {$pin_x ne ""} {
+    set nearest 1e9
+    for {set i 0} {$i < [llength $channels]} {incr i} {
+      lassign [lindex $channels $i] low high
+      set distance [expr {abs(($low + $high) / 2.0 - $pin_x)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set chosen $i
+      }
+    }
   }
+  dict lappend channel_ports $chosen $port
 }
-set centre_channel [lindex $channels [expr {[llength $channels] / 2}]]
-set_io_pin_constraint -pin_names $west_ports -region bottom:[span {*}[lindex $channels 0]]
-set_io_pin_constraint -pin_names $east_ports -region bottom:[span {*}[lindex $channels end]]
-set_io_pin_constraint -pin_names $centre_ports -region bottom:[span {*}$centre_channel]
+dict for {index ports} $channel_ports {
+  set_io_pin_constraint -pin_names $ports -region bottom:[span {*}[lindex $channels $index]]
+  puts "PINS channel $index: [llength $ports] ports"
+}
 
 set clock_x [expr {([lindex $centre_channel 0] + [lindex $centre_channel 1]) / 2.0}]
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_x 0] -force_to_die_boundary
@@ -81,13 +89,11 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
 
 # PLACEMENT REGIONS
 # Registers are found by their module's instance name. Synthesis leaves the
-# logic between them without such names, so each register takes the logic
-# cone that feeds it, back to the next register or port, into its region.
-# A region spans the spine's height. Repair buffers stay free.
+# logic between them without such names, so a region also takes the cells
+# that feed only its registers, back to the next register or port. Logic
+# shared with other places and the repair buffers stay free.
 array set claimed {}
 
-# A cell joins a cone only if every load it drives is already in the cone,
-# so that logic shared with other places stays free.
 proc fan_in_cone {registers} {
   global claimed
   array set inside {}
@@ -211,9 +217,11 @@ proc single_input {master} {
   expr {$inputs == 1 && ![$master isSequential]}
 }
 
-# Partition pins that a register drives, through buffers and inverters.
-proc driven_partition_pins {inst} {
+# Cells that a register drives, through buffers and inverters: partition
+# pins and the next registers.
+proc driven {inst} {
   set pins {}
+  set registers {}
   set pending [list $inst]
   set depth 0
   while {[llength $pending] > 0 && $depth < 4} {
@@ -230,6 +238,8 @@ proc driven_partition_pins {inst} {
           set master [[$load getInst] getMaster]
           if {[$master isBlock]} {
             lappend pins $load
+          } elseif {[$master isSequential]} {
+            lappend registers [$load getInst]
           } elseif {[single_input $master]} {
             lappend next [$load getInst]
           }
@@ -239,12 +249,13 @@ proc driven_partition_pins {inst} {
     set pending $next
     incr depth
   }
-  return $pins
+  list $pins $registers
 }
 
 # WEST AND EAST ENDS
 # The key-in registers stand next to the key pins and the result-out
-# registers next to the result pins.
+# registers next to the result pins, each in a band as high as the spine
+# and as wide as its cells need at REGION_DENSITY.
 set west [with_cones [matching_registers $::env(WEST_REGISTERS)]]
 make_region ingress $west 0.0 [region_width $west]
 set east [with_cones [matching_registers $::env(EAST_REGISTERS)]]
@@ -256,11 +267,18 @@ make_region result $east [expr {$die_width - [region_width $east]}] $die_width
 # westmost and eastmost pin, so the bank is cut into bands by that midpoint.
 # A band is only as high as its cells need, in the middle of the spine, so
 # that other logic can pass above and below it.
-set band $::env(REGION_MIN_WIDTH)
+set band $::env(BANK_BAND)
 set bands [dict create]
 foreach inst [matching_registers $::env(BANK_REGISTERS)] {
+  lassign [driven $inst] pins registers
+  # A bank stage ahead of the one that drives the pins goes with its successor.
+  if {[llength $pins] == 0} {
+    foreach register $registers {
+      set pins [concat $pins [lindex [driven $register] 0]]
+    }
+  }
   set xs {}
-  foreach pin [driven_partition_pins $inst] {
+  foreach pin $pins {
     set box [$pin getBBox]
     lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   }

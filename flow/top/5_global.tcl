@@ -8,23 +8,27 @@ set block [ord::get_db_block]
 global_placement -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
-# The top's own chains use the scan ports that no partition is wired to.
-# Their flops are cut into equal chains by x from west to east. Each chain
-# runs back and forth in bands along its longer side, with the band width
-# that gives the shortest such walk for its flop density.
-proc walk {flops} {
+# The top's own chains use the scan ports that no partition is wired to,
+# which stand in the centre channel. Their flops are cut into equal chains
+# by x from west to east. Each chain goes out from the end of its slice
+# nearest the die centre through the lower half of the spine and comes back
+# through the upper half, so that both ends lie near the ports. A half is
+# walked in columns, up and down in turn, as wide as gives the shortest such
+# walk for its flop density.
+proc walk {flops centre outward} {
   set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
   set ys [lsort -real [lmap flop $flops {lindex $flop 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set width [expr {max(1.0, [lindex $xs end] - [lindex $xs 0])}]
+  set height [expr {max(1.0, [lindex $ys end] - [lindex $ys 0])}]
   set band [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $flops]))}]
-  set along [expr {$width >= $height ? 1 : 2}]
-  set across [expr {3 - $along}]
   set keyed {}
   foreach flop $flops {
-    set row [expr {int(floor([lindex $flop $across] / $band))}]
-    set position [lindex $flop $along]
-    lappend keyed [list $row [expr {$row % 2 ? -$position : $position}] [lindex $flop 0]]
+    lassign $flop inst x y
+    set column [expr {int(floor(abs($x - $centre) / $band))}]
+    if {!$outward} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
   lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
 }
@@ -94,6 +98,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
+set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 set chains $::env(TOP_CHAINS)
 
 file mkdir $::env(REPORTS)
@@ -107,7 +112,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set members [lrange $flops $first [expr {$first + $length - 1}]]
   incr first $length
-  set order [walk $members]
+  set middle [lindex [lsort -real [lmap flop $members {lindex $flop 2}]] [expr {$length / 2}]]
+  set lower {}
+  set upper {}
+  foreach flop $members {
+    if {[lindex $flop 2] < $middle} {
+      lappend lower $flop
+    } else {
+      lappend upper $flop
+    }
+  }
+  set order [concat [walk $lower $centre 1] [walk $upper $centre 0]]
   set bit [lindex $chain_bits $chain]
 
   set head [$block findBTerm "scan_in\[$bit\]"]

@@ -2,11 +2,12 @@ source $::env(FLOW_DIR)/top/load.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 
 # SETUP REPAIR
-# The first pass stops early while cross-spine paths look out of reach, and
-# a second pass from that state takes up the local logic paths.
+# The spine is nearly empty, so no cell is sized down for area. The first
+# pass stops early while cross-spine paths look out of reach, and a second
+# pass from that state takes up the local logic paths.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_size_down
+repair_timing -setup -setup_margin 0 -skip_size_down
 
 # LEGALIZATION
 detailed_placement
