@@ -22,7 +22,10 @@ module keymatch_way
   output logic [WAY_MACROS-1:0] bist_fail,
   input  logic                  scan_en,
   input  logic                  test_mode,
+  // The chain inputs stay open until the chains are stitched.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [WAY_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [WAY_CHAINS-1:0] scan_out
 );
 
@@ -33,11 +36,19 @@ module keymatch_way
   logic                  wake;
   logic                  active;
 
+  // INPUT REGISTERS
+  logic                  beat_lookup;   // lk_valid
+  logic                  beat_command;  // up_valid
+  logic                  beat_bist;     // bist_start
+  logic [1:0]            beat_op;
+  logic                  beat_slot;
+  logic [6:0]            beat_length;
+  logic [7:0]            beat_bucket;
+  logic [15:0]           beat_fp;
+  logic                  beat_any;
+  logic                  beat_clk;
+
   // KEY PIPELINE
-  logic [511:0]          key_5;
-  logic [383:0]          key_6;
-  logic [255:0]          key_7;
-  logic [127:0]          key_8;
   logic [127:0]          segment_key [4];
 
   // FINGERPRINT STAGE
@@ -49,11 +60,13 @@ module keymatch_way
   logic                  fp_active;
 
   // SEGMENT CHAIN
-  // Element k of each array enters stage k.
+  // Element k of each array enters stage k. Stage 3 hands on only its hit.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]            keyed;
-  logic [1:0]            match [5];
   logic [4:0]            insert;
   logic [4:0]            slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]            match [5];
   logic [6:0]            length [5];
   logic [7:0]            bucket [5];
   logic [1:0]            hit [5];
@@ -80,7 +93,7 @@ module keymatch_way
   logic                  reply_active;
 
   // CLOCK TREE ROOT
-  assign active = fp_active | |segment_active | reply_active | blocked;
+  assign active = beat_any | fp_active | |segment_active | reply_active | blocked;
 
   keymatch_way_clock u_clock (
     .clk        (clk),
@@ -98,26 +111,50 @@ module keymatch_way
     .wake       (wake)
   );
 
+  // INPUT REGISTERS
+  // The control ports load on the edge that ends their cycle. lk_key follows
+  // a cycle later and loads straight into the key pipeline.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      beat_lookup <= 1'b0;
+      beat_command <= 1'b0;
+      beat_bist <= 1'b0;
+    end else begin
+      beat_lookup <= lk_valid;
+      beat_command <= up_valid;
+      beat_bist <= bist_start;
+    end
+  end
+
+  keymatch_clock_gate u_beat_gate (
+    .clk_in      (core_clk),
+    .enable      (wake),
+    .test_enable (test_mode),
+    .clk_out     (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_op <= up_op;
+    beat_slot <= up_slot;
+    beat_length <= lk_len;
+    beat_bucket <= lk_bucket;
+    beat_fp <= lk_fp;
+  end
+
+  assign beat_any = beat_lookup | beat_command;
+
   // KEY PIPELINE
   keymatch_way_keypipe u_keypipe (
     .core_clk  (core_clk),
     .test_mode (test_mode),
-    .wake      (wake),
-    .load_5    (key_load),
-    .load_6    (keyed[0]),
-    .load_7    (keyed[1]),
-    .load_8    (keyed[2]),
+    .load_5    (beat_any),
+    .load_6    (key_load),
+    .load_7    (keyed[0]),
+    .load_8    (keyed[1]),
+    .load_9    (keyed[2]),
     .lk_key    (lk_key),
-    .key_5     (key_5),
-    .key_6     (key_6),
-    .key_7     (key_7),
-    .key_8     (key_8)
+    .segment   (segment_key)
   );
-
-  assign segment_key[0] = key_5[127:0];
-  assign segment_key[1] = key_6[127:0];
-  assign segment_key[2] = key_7[127:0];
-  assign segment_key[3] = key_8;
 
   // FINGERPRINT STAGE
   keymatch_way_fingerprint u_fingerprint (
@@ -125,16 +162,15 @@ module keymatch_way
     .sram_clk      (sram_clk),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
-    .wake          (wake),
-    .lk_valid      (lk_valid),
+    .beat_lookup   (beat_lookup),
+    .beat_command  (beat_command),
+    .beat_op       (beat_op),
+    .beat_slot     (beat_slot),
+    .beat_length   (beat_length),
+    .beat_bucket   (beat_bucket),
+    .beat_fp       (beat_fp),
     .lk_word       (lk_key[63:0]),
-    .lk_len        (lk_len),
-    .lk_bucket     (lk_bucket),
-    .lk_fp         (lk_fp),
-    .up_valid      (up_valid),
-    .up_op         (up_op),
-    .up_slot       (up_slot),
-    .meta_word     (key_5[63:0]),
+    .meta_word     (segment_key[0][63:0]),
     .blocked       (blocked),
     .flush_entries (flush_entries),
     .bist_owns     (fp_owns),
@@ -221,7 +257,7 @@ module keymatch_way
   keymatch_way_bist u_bist (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
-    .bist_start     (bist_start),
+    .bist_start     (beat_bist),
     .pipe_busy      (fp_pipe_busy | |segment_active),
     .mismatch       (mismatch),
     .blocked        (blocked),

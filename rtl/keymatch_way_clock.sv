@@ -6,7 +6,7 @@ module keymatch_way_clock (
   input  logic lk_valid,
   input  logic up_valid,
   input  logic bist_start,
-  input  logic active,        // stage valid, pending entry, clear or BIST
+  input  logic active,        // input, stage or pending entry valid, clear or BIST
   input  logic test_mode,
   input  logic scan_en,
   output logic core_clk,
@@ -16,12 +16,18 @@ module keymatch_way_clock (
 );
 
   logic root_enable;
+  (* keep *) logic running;        // stage terms, merged ahead of the ports
 
   // UNGATED PORT REGISTERS
-  // The root gate enable sees the beat one cycle early through lk_wake, so that
-  // a lone beat after idle gets its first edge, and it is forced on in reset.
+  // The root gate enable sees lk_wake a cycle ahead of the control ports, so
+  // that a lone beat after idle gets the edge of its input registers, and the
+  // control ports themselves give the next edge, which loads the key. It is
+  // forced on in reset. The wide OR of the stage terms is kept apart so that
+  // the ports meet it at the last gate.
+  assign running = active;
+
   always_ff @(posedge clk) begin
-    root_enable <= lk_wake | lk_valid | up_valid | bist_start | active | !rst_n;
+    root_enable <= lk_wake | lk_valid | up_valid | bist_start | !rst_n | running;
   end
 
   always_ff @(posedge clk) begin

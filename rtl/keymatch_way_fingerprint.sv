@@ -6,18 +6,17 @@ module keymatch_way_fingerprint
   input  logic         sram_clk,
   input  logic         reset_n,
   input  logic         test_mode,
-  input  logic         wake,
 
-  // BEAT AT THE PORTS
-  input  logic         lk_valid,
-  input  logic [63:0]  lk_word,        // lk_key[63:0]
-  input  logic [6:0]   lk_len,
-  input  logic [7:0]   lk_bucket,
-  input  logic [15:0]  lk_fp,
-  input  logic         up_valid,
-  input  logic [1:0]   up_op,
-  input  logic         up_slot,
-  input  logic [63:0]  meta_word,      // lk_word one stage later
+  // BEAT FROM THE INPUT REGISTERS
+  input  logic         beat_lookup,
+  input  logic         beat_command,
+  input  logic [1:0]   beat_op,
+  input  logic         beat_slot,
+  input  logic [6:0]   beat_length,
+  input  logic [7:0]   beat_bucket,
+  input  logic [15:0]  beat_fp,
+  input  logic [63:0]  lk_word,        // lk_key[63:0], in step with the beat registers
+  input  logic [63:0]  meta_word,      // lk_word two edges later
 
   // BIST ENGINE
   input  logic         blocked,
@@ -53,6 +52,7 @@ module keymatch_way_fingerprint
 );
 
   // BEAT KIND
+  logic        beat_any;
   logic        is_lookup;
   logic        is_command;
   logic        is_change;
@@ -86,7 +86,10 @@ module keymatch_way_fingerprint
   logic        target;
   logic        write_back;
   logic        use_merged;
-  logic [63:0] early_data;
+  logic [63:0] stored_data;
+  (* keep *) logic [63:0] early_data;
+  logic [63:0] keep_write;
+  logic [63:0] fill_write;
 
   // BANK
   logic        bank_enable;
@@ -95,19 +98,6 @@ module keymatch_way_fingerprint
   logic [63:0] bank_data;
   logic [63:0] bank_read;
 
-  // STAGE 4
-  logic        s4_lookup;
-  logic        s4_insert;
-  logic        s4_delete;
-  logic        s4_meta;
-  logic        s4_read;
-  logic        s4_any;
-  logic        s4_slot;
-  logic        s4_entry;
-  logic [6:0]  s4_length;
-  logic [15:0] s4_fp;
-  logic        clk_4;
-
   // STAGE 5
   logic        s5_lookup;
   logic        s5_insert;
@@ -115,37 +105,63 @@ module keymatch_way_fingerprint
   logic        s5_meta;
   logic        s5_read;
   logic        s5_any;
-  logic        s5_update;
   logic        s5_slot;
   logic        s5_entry;
   logic [6:0]  s5_length;
   logic [15:0] s5_fp;
-  logic [7:0]  s5_bucket;
   logic        clk_5;
 
-  // MERGE
+  // STAGE 6
+  logic        s6_lookup;
+  logic        s6_insert;
+  logic        s6_delete;
+  logic        s6_meta;
+  logic        s6_read;
+  logic        s6_any;
+  logic        s6_update;
+  logic        s6_slot;
+  logic        s6_entry;
+  logic [6:0]  s6_length;
+  logic [15:0] s6_fp;
+  logic [7:0]  s6_bucket;
+  logic        clk_6;
+
+  // BYPASS AND MERGE
   logic [1:0]  bypass;
+  logic        from_bank;
+  logic [63:0] pending;
   logic [63:0] current;
-  logic [31:0] old_half;
-  logic [7:0]  new_version;
-  logic [31:0] new_half;
+  logic [1:0]  bank_fits;
+  logic [1:0]  entry_fits [2];
+  logic [63:0] merged_early;
+  logic [63:0] keep_bank;
+  logic [63:0] fill_bank;
+  logic [63:0] bank_version;
   logic [63:0] merged;
 
-  // PORT DECODE
-  assign is_lookup = lk_valid & !blocked;
-  assign is_command = up_valid & !blocked;
-  assign is_insert = is_command & (up_op == UP_INSERT);
-  assign is_change = is_insert | (is_command & (up_op == UP_DELETE));
-  assign is_meta = is_command & (up_op == UP_META_WRITE);
-  assign is_read = is_command & (up_op == UP_READ_ENTRY);
-  assign fits = (lk_len <= 7'd64);
+  // A slot's metadata passes the prefilter.
+  function automatic logic fits_beat(logic [31:0] half, logic [6:0] key_length, logic [15:0] key_fp);
+    return half[META_VALID]
+         & (half[META_LENGTH_MSB:META_LENGTH_LSB] == key_length)
+         & (half[META_FP_MSB:META_FP_LSB] == key_fp);
+  endfunction
+
+  // BEAT DECODE
+  assign beat_any = beat_lookup | beat_command;
+  assign is_lookup = beat_lookup & !blocked;
+  assign is_command = beat_command & !blocked;
+  assign is_insert = is_command & (beat_op == UP_INSERT);
+  assign is_change = is_insert | (is_command & (beat_op == UP_DELETE));
+  assign is_meta = is_command & (beat_op == UP_META_WRITE);
+  assign is_read = is_command & (beat_op == UP_READ_ENTRY);
+  assign fits = (beat_length <= 7'd64);
 
   // ENTRY MATCH
   // An entry written back on the last edge counts as empty, as the pending
   // rule has already emptied it, but lookups still bypass it for one cycle.
   assign live = held & ~leaving;
-  assign same[0] = live[0] & (entry_bucket[0] == lk_bucket);
-  assign same[1] = live[1] & (entry_bucket[1] == lk_bucket);
+  assign same[0] = live[0] & (entry_bucket[0] == beat_bucket);
+  assign same[1] = live[1] & (entry_bucket[1] == beat_bucket);
   assign open = ~live;
 
   assign change_ok = is_change & (|same | |open);
@@ -162,17 +178,21 @@ module keymatch_way_fingerprint
   // WRITE-BACK CHOICE
   assign target = (live[0] & live[1]) ? older : live[1];
   assign write_back = free_slot & (|live) & !recent[target];
-  assign landing[0] = s5_update & !s5_entry;
-  assign landing[1] = s5_update & s5_entry;
+  assign landing[0] = s6_update & !s6_entry;
+  assign landing[1] = s6_update & s6_entry;
 
   // BANK INPUT REGISTERS
   // Write data is chosen without the bucket compare, since it does not matter
   // on a read. An entry whose last update is two slots old is written back on
   // the edge its merged word lands, so that word comes straight from the
-  // merge. The merge is the last mux because it starts at the bank output,
-  // and no merge lands while the engine owns the bank.
+  // merge. The read word and lk_word join the register part, which is kept as
+  // a net of its own, at the last OR. No merge lands while the engine owns
+  // the bank.
   assign use_merged = landing[target] & !is_meta;
-  assign early_data = bist_owns ? {32{bist_odd, bist_even}} : (is_meta ? lk_word : entry_word[target]);
+  assign stored_data = bist_owns ? {32{bist_odd, bist_even}} : entry_word[target];
+  assign early_data = use_merged ? merged_early : (is_meta ? '0 : stored_data);
+  assign keep_write = keep_bank & {64{use_merged}};
+  assign fill_write = fill_bank & {64{use_merged}};
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -184,10 +204,13 @@ module keymatch_way_fingerprint
     end
   end
 
-  // The address register doubles as the stage 4 bucket.
+  // The address register doubles as the stage 5 bucket.
   always_ff @(posedge core_clk) begin
-    bank_address <= bist_owns ? bist_address : (write_back ? entry_bucket[target] : lk_bucket);
-    bank_data <= use_merged ? merged : early_data;
+    bank_address <= bist_owns ? bist_address : (write_back ? entry_bucket[target] : beat_bucket);
+    bank_data <= early_data
+               | (lk_word & {64{is_meta}})
+               | (bank_read & keep_write)
+               | (bank_version & fill_write);
   end
 
   keymatch_sram_256x64 u_bank (
@@ -226,7 +249,7 @@ module keymatch_way_fingerprint
 
     always_ff @(posedge core_clk) begin
       if (fresh[i]) begin
-        bucket_q <= lk_bucket;
+        bucket_q <= beat_bucket;
       end
     end
 
@@ -245,39 +268,6 @@ module keymatch_way_fingerprint
     assign entry_word[i] = word_q;
   end
 
-  // STAGE 4 REGISTERS
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      s4_lookup <= 1'b0;
-      s4_insert <= 1'b0;
-      s4_delete <= 1'b0;
-      s4_meta <= 1'b0;
-      s4_read <= 1'b0;
-    end else begin
-      s4_lookup <= is_lookup & fits;
-      s4_insert <= change_ok & is_insert;
-      s4_delete <= change_ok & !is_insert;
-      s4_meta <= is_meta & |same;
-      s4_read <= is_read;
-    end
-  end
-
-  keymatch_clock_gate u_gate_4 (
-    .clk_in      (core_clk),
-    .enable      (wake),
-    .test_enable (test_mode),
-    .clk_out     (clk_4)
-  );
-
-  always_ff @(posedge clk_4) begin
-    s4_slot <= up_slot;
-    s4_entry <= take[1];
-    s4_length <= lk_len;
-    s4_fp <= lk_fp;
-  end
-
-  assign s4_any = s4_lookup | s4_insert | s4_delete | s4_meta | s4_read;
-
   // STAGE 5 REGISTERS
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -287,55 +277,116 @@ module keymatch_way_fingerprint
       s5_meta <= 1'b0;
       s5_read <= 1'b0;
     end else begin
-      s5_lookup <= s4_lookup;
-      s5_insert <= s4_insert;
-      s5_delete <= s4_delete;
-      s5_meta <= s4_meta;
-      s5_read <= s4_read;
+      s5_lookup <= is_lookup & fits;
+      s5_insert <= change_ok & is_insert;
+      s5_delete <= change_ok & !is_insert;
+      s5_meta <= is_meta & |same;
+      s5_read <= is_read;
     end
   end
 
   keymatch_clock_gate u_gate_5 (
     .clk_in      (core_clk),
-    .enable      (s4_any),
+    .enable      (beat_any),
     .test_enable (test_mode),
     .clk_out     (clk_5)
   );
 
   always_ff @(posedge clk_5) begin
-    s5_slot <= s4_slot;
-    s5_entry <= s4_entry;
-    s5_length <= s4_length;
-    s5_fp <= s4_fp;
-    s5_bucket <= bank_address;
+    s5_slot <= beat_slot;
+    s5_entry <= take[1];
+    s5_length <= beat_length;
+    s5_fp <= beat_fp;
   end
 
   assign s5_any = s5_lookup | s5_insert | s5_delete | s5_meta | s5_read;
-  assign s5_update = s5_insert | s5_delete | s5_meta;
+
+  // STAGE 6 REGISTERS
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      s6_lookup <= 1'b0;
+      s6_insert <= 1'b0;
+      s6_delete <= 1'b0;
+      s6_meta <= 1'b0;
+      s6_read <= 1'b0;
+    end else begin
+      s6_lookup <= s5_lookup;
+      s6_insert <= s5_insert;
+      s6_delete <= s5_delete;
+      s6_meta <= s5_meta;
+      s6_read <= s5_read;
+    end
+  end
+
+  keymatch_clock_gate u_gate_6 (
+    .clk_in      (core_clk),
+    .enable      (s5_any),
+    .test_enable (test_mode),
+    .clk_out     (clk_6)
+  );
+
+  always_ff @(posedge clk_6) begin
+    s6_slot <= s5_slot;
+    s6_entry <= s5_entry;
+    s6_length <= s5_length;
+    s6_fp <= s5_fp;
+    s6_bucket <= bank_address;
+  end
+
+  assign s6_any = s6_lookup | s6_insert | s6_delete | s6_meta | s6_read;
+  assign s6_update = s6_insert | s6_delete | s6_meta;
 
   // BYPASS
   // A pending entry for this bucket is newer than the bank. A freshly taken
   // entry is skipped until its word lands, and the bank is current then.
-  assign bypass[0] = held[0] & ready[0] & (entry_bucket[0] == s5_bucket);
-  assign bypass[1] = held[1] & ready[1] & (entry_bucket[1] == s5_bucket);
-  assign current = bypass[0] ? entry_word[0] : (bypass[1] ? entry_word[1] : bank_read);
+  assign bypass[0] = held[0] & ready[0] & (entry_bucket[0] == s6_bucket);
+  assign bypass[1] = held[1] & ready[1] & (entry_bucket[1] == s6_bucket);
+  assign from_bank = !(|bypass);
+  assign pending = bypass[0] ? entry_word[0] : entry_word[1];
+  assign current = from_bank ? bank_read : pending;
 
-  // PREFILTER
-  for (genvar s = 0; s < 2; s++) begin : g_prefilter
-    logic [31:0] half;
+  // PREFILTER AND MERGE
+  // The bank word and both entry words are checked and incremented side by
+  // side, and the bypass picks one afterwards, so the bank output meets only
+  // the compare or the increment ahead of the last AND-OR. Every other field
+  // of the merged word is formed from registers.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [31:0] bank_half;
+    logic [31:0] pending_half;
+    logic        addressed;               // the update goes to this slot
+    logic        fill;                    // insert into this slot
+    logic [31:0] keep;                    // bits kept from the old word
+    logic [31:0] fixed;
+    logic [7:0]  entry_version [2];
+    logic [7:0]  pending_version;
 
-    assign half = current[32 * s +: 32];
-    assign match[s] = s5_lookup
-                    & half[META_VALID]
-                    & (half[META_LENGTH_MSB:META_LENGTH_LSB] == s5_length)
-                    & (half[META_FP_MSB:META_FP_LSB] == s5_fp);
+    assign bank_half = bank_read[32 * h +: 32];
+    assign pending_half = pending[32 * h +: 32];
+
+    assign bank_fits[h] = fits_beat(bank_half, s6_length, s6_fp);
+    assign entry_fits[0][h] = fits_beat(entry_word[0][32 * h +: 32], s6_length, s6_fp);
+    assign entry_fits[1][h] = fits_beat(entry_word[1][32 * h +: 32], s6_length, s6_fp);
+    assign match[h] = (s6_lookup & from_bank & bank_fits[h])
+                    | (s6_lookup & bypass[0] & entry_fits[0][h])
+                    | (s6_lookup & bypass[1] & !bypass[0] & entry_fits[1][h]);
+
+    assign addressed = (s6_slot == 1'(h));
+    assign fill = addressed & s6_insert;
+    assign keep = (s6_meta | fill) ? '0 : {!(addressed & s6_delete), 31'h7fff_ffff};
+    assign fixed = s6_meta ? meta_word[32 * h +: 32] : {fill, 8'd0, {23{fill}} & {s6_length, s6_fp}};
+    assign entry_version[0] = entry_word[0][32 * h + META_VERSION_LSB +: 8] + 8'd1;
+    assign entry_version[1] = entry_word[1][32 * h + META_VERSION_LSB +: 8] + 8'd1;
+    assign pending_version = bypass[0] ? entry_version[0] : entry_version[1];
+
+    assign merged_early[32 * h +: 32] = fixed
+                                      | (pending_half & keep & {32{!from_bank}})
+                                      | {1'b0, pending_version & {8{fill & !from_bank}}, 23'd0};
+    assign keep_bank[32 * h +: 32] = keep & {32{from_bank}};
+    assign fill_bank[32 * h +: 32] = {1'b0, {8{fill & from_bank}}, 23'd0};
+    assign bank_version[32 * h +: 32] = {1'b0, bank_half[META_VERSION_MSB:META_VERSION_LSB] + 8'd1, 23'd0};
   end
 
-  // MERGE
-  assign old_half = s5_slot ? current[63:32] : current[31:0];
-  assign new_version = old_half[META_VERSION_MSB:META_VERSION_LSB] + 8'd1;
-  assign new_half = s5_delete ? {1'b0, old_half[30:0]} : {1'b1, new_version, s5_length, s5_fp};
-  assign merged = s5_meta ? meta_word : (s5_slot ? {new_half, current[31:0]} : {current[63:32], new_half});
+  assign merged = merged_early | (bank_read & keep_bank) | (bank_version & fill_bank);
 
   // BIST COMPARE
   always_ff @(posedge core_clk) begin
@@ -347,18 +398,18 @@ module keymatch_way_fingerprint
   end
 
   // OUTPUTS
-  assign keyed = s5_lookup | s5_insert;
-  assign insert = s5_insert;
-  assign slot = s5_slot;
-  assign length = s5_length;
-  assign bucket = s5_bucket;
+  assign keyed = s6_lookup | s6_insert;
+  assign insert = s6_insert;
+  assign slot = s6_slot;
+  assign length = s6_length;
+  assign bucket = s6_bucket;
 
-  assign busy_now = refused | (up_valid & blocked);
-  assign read_valid = s5_read;
-  assign read_data = old_half;
+  assign busy_now = refused | (beat_command & blocked);
+  assign read_valid = s6_read;
+  assign read_data = s6_slot ? current[63:32] : current[31:0];
 
-  assign key_load = s4_lookup | s4_insert | s4_meta;
-  assign pipe_busy = s4_any | s5_any;
+  assign key_load = s5_lookup | s5_insert | s5_meta;
+  assign pipe_busy = s5_any | s6_any;
   assign active = pipe_busy | |held;
 
 endmodule

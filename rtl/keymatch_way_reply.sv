@@ -11,8 +11,8 @@ module keymatch_way_reply (
   output logic        active
 );
 
-  logic [6:0]  busy_line;              // edges 4 to 10
-  logic [4:0]  read_line;              // edges 6 to 10
+  logic [6:0]  busy_line;              // edges 5 to 11
+  logic [4:0]  read_line;              // edges 7 to 11
   logic [4:0]  data_enable;
   logic [4:0]  data_clk;
   logic [31:0] data_in [5];
