@@ -82,3 +82,15 @@ top_detail: $(TOP_DIR)/6_detail.odb
 top_place: $(TOP_DIR)/6_detail.png
 top_ir: $(TOP_DIR)/reports/6_detail.ir.txt
 .PHONY: top_floorplan top_pdn top_pins top_scan top_global top_detail top_place top_ir
+
+# FLOORPLAN AND SCAN TARGETS
+top_check: export PARTITION = keymatch_way
+top_check: export PARTITION_LEF = $(WAY_ABSTRACT)/keymatch_way.lef
+top_check: export MAX_ROUTING_LAYER = M7
+top_check: export LAYER_LIMIT = M7
+top_check: export WAY_CHAINS = 6
+top_check: export TOP_CHAINS = 6
+top_check: export CHAIN_LIMIT = 800
+top_check: $(TOP_DIR)/6_detail.def
+	DEF=$(or $(TOP_CHECK_DEF),$<) $(VIEWER) scripts/check_top_floorplan.tcl
+.PHONY: top_check

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with the flow's own estimate (ideal
+clocks before the tree); hold is the worst hold slack of the same report. Area is standard-cell
+area over the core, as utilization. Each record holds the report lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - keymatch_way
+     - synthesis
+     - -234.7
+     - -13,482
+     - --
+     - --
+     - --
+     - 9,622 cells
+     - `way_input_registers.rst`_
+   * - 2
+     - keymatch_way
+     - detailed placement
+     - +33.3
+     - 0
+     - +18.1
+     - --
+     - --
+     - 57.7%
+     - `way_channels.rst`_
+   * - 3
+     - keymatch_way
+     - detailed placement
+     - +32.7
+     - 0
+     - +17.7
+     - --
+     - --
+     - 61.7%
+     - `way_channels.rst`_
+   * - 4
+     - keymatch
+     - detailed placement
+     - -143.6
+     - -12,829
+     - +27
+     - 582 edges (trial route)
+     - --
+     - 25,830 cells
+     - `top_first_placement.rst`_
+
+.. _way_input_registers.rst: way_input_registers.rst
+.. _way_channels.rst: way_channels.rst
+.. _top_first_placement.rst: top_first_placement.rst
