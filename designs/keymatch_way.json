@@ -52,6 +52,7 @@
       "+test=workload +seed=1",
       "+test=same_way +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=11",
       "+test=collide +seed=4",
       "+test=isolated +seed=5",
       "+test=bist +seed=6",
