@@ -94,7 +94,7 @@ top_synth: $(SYNTH_DIR)/keymatch.v
 # Each corner's view is written in a session of its own, from constraints without the port drivers,
 # whose delay would otherwise count into every arc of the view. The slow session writes the LEF too.
 WAY_ABSTRACT = $(WAY_DIR)/abstract
-WAY_VIEW_SOURCE ?= $(WAY_DIR)/6_detail.odb
+WAY_VIEW_SOURCE ?= $(WAY_DIR)/final.odb
 WAY_CORNERS = SS TT FF
 
 $(WAY_ABSTRACT)/keymatch_way.views.sdc: $(WAY_SDC)
@@ -102,9 +102,12 @@ $(WAY_ABSTRACT)/keymatch_way.views.sdc: $(WAY_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
 define way_view
-$(WAY_ABSTRACT)/keymatch_way_$1.lib: $(WAY_VIEW_SOURCE) $(WAY_ABSTRACT)/keymatch_way.views.sdc $(FLOW_DIR)/way/abstract.tcl
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: $(WAY_VIEW_SOURCE) $(WAY_ABSTRACT)/keymatch_way.views.sdc $(FLOW_DIR)/way/abstract.tcl \
+    $(FLOW_DIR)/way/corners.tcl
 	$$(call layout_stage,$(FLOW_DIR)/way/abstract.tcl,$(WAY_VIEW_SOURCE),$$@,$(WAY_DIR)/logs/abstract_$1.log)
 $(WAY_ABSTRACT)/keymatch_way_$1.lib: export CORNER = $1
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: export CORNERS = $1
+$(WAY_ABSTRACT)/keymatch_way_$1.lib: export STAGE_SPEF = $(basename $(WAY_VIEW_SOURCE)).spef
 $(WAY_ABSTRACT)/keymatch_way_$1.lib: export SDC = $(WAY_ABSTRACT)/keymatch_way.views.sdc
 endef
 $(foreach corner,$(WAY_CORNERS),$(eval $(call way_view,$(corner))))
@@ -112,3 +115,57 @@ $(WAY_ABSTRACT)/keymatch_way.lef: $(WAY_ABSTRACT)/keymatch_way_SS.lib
 
 way_abstract: $(WAY_ABSTRACT)/keymatch_way.lef $(foreach corner,$(WAY_CORNERS),$(WAY_ABSTRACT)/keymatch_way_$(corner).lib)
 .PHONY: way_abstract
+
+# CLOCK TREE AND ROUTING SETTINGS
+# From the tree on, every stage times the slow and the fast corner together.
+define way_routing_settings
+$1: export CORNERS = SS FF
+$1: export MIN_CLOCK_LAYER = M4
+$1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+$1: export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+$1: export SETUP_MARGIN = 20
+$1: export HOLD_MARGIN = 5
+endef
+$(eval $(call way_routing_settings,$(WAY_DIR)/%))
+
+# The final stage reports the typical corner too, where the clock slew is judged. Each threshold
+# flavour has its own fill, since a gap takes the implant of its neighbours.
+$(WAY_DIR)/final.odb: export CORNERS = SS TT FF
+$(WAY_DIR)/final.odb: export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+  DECAPx10_ASAP7_75t_$(vt))
+
+# CLOCK TREE AND ROUTING STAGES
+WAY_CORNERS_TCL = $(FLOW_DIR)/way/corners.tcl $(FLOW_DIR)/common/report.tcl
+
+$(WAY_DIR)/7_cts.odb: $(WAY_DIR)/6_detail.odb $(FLOW_DIR)/way/7_cts.tcl $(WAY_CORNERS_TCL)
+	$(call layout_stage,$(FLOW_DIR)/way/7_cts.tcl,$<,$@,$(WAY_DIR)/logs/7_cts.log)
+$(WAY_DIR)/8_1_global_route.odb: $(WAY_DIR)/7_cts.odb $(FLOW_DIR)/way/8_1_global_route.tcl $(WAY_CORNERS_TCL)
+	$(call layout_stage,$(FLOW_DIR)/way/8_1_global_route.tcl,$<,$@,$(WAY_DIR)/logs/8_1_global_route.log)
+$(WAY_DIR)/8_2_detail_route.odb: $(WAY_DIR)/8_1_global_route.odb $(FLOW_DIR)/way/8_2_detail_route.tcl $(WAY_CORNERS_TCL)
+	$(call layout_stage,$(FLOW_DIR)/way/8_2_detail_route.tcl,$<,$@,$(WAY_DIR)/logs/8_2_detail_route.log)
+$(WAY_DIR)/final.odb: $(WAY_DIR)/8_2_detail_route.odb $(FLOW_DIR)/way/9_final.tcl $(WAY_CORNERS_TCL)
+	$(call layout_stage,$(FLOW_DIR)/way/9_final.tcl,$<,$@,$(WAY_DIR)/logs/9_final.log)
+
+# The DEF, netlist and SPEF are written with the database, so steps that read them depend on it.
+$(WAY_DIR)/final.def: $(WAY_DIR)/final.odb
+$(WAY_DIR)/final.png: $(WAY_DIR)/final.odb $(FLOW_DIR)/common/picture.tcl
+	$(call picture,$(FLOW_DIR)/common/picture.tcl,$(WAY_DIR)/final.def,$@)
+
+# GDS
+# KLayout puts the kit's cell layouts under the final DEF.
+PYTHON_EXE ?= python3
+$(WAY_DIR)/final.gds: $(WAY_DIR)/final.odb $(FLOW_DIR)/way/gds.py
+	STAGE_INPUT=$(WAY_DIR)/final.def STAGE_OUTPUT=$@ $(STAMP) $(WAY_DIR)/logs/gds.log.time \
+	  $(PYTHON_EXE) $(FLOW_DIR)/way/gds.py > $(WAY_DIR)/logs/gds.log 2>&1 || (tail -20 $(WAY_DIR)/logs/gds.log; exit 1)
+	@cat $(WAY_DIR)/logs/gds.log.time
+
+# ROUTING TARGETS
+way_cts: $(WAY_DIR)/7_cts.odb
+way_global_route: $(WAY_DIR)/8_1_global_route.odb
+way_detail_route: $(WAY_DIR)/8_2_detail_route.odb
+way_final: $(WAY_DIR)/final.png
+way_gds: $(WAY_DIR)/final.gds
+way_route: way_final way_gds way_abstract
+.PHONY: way_cts way_global_route way_detail_route way_final way_gds way_route

@@ -55,7 +55,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
 # POWER
+# The workload's run is named by its plusargs, seed included.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
