@@ -169,3 +169,27 @@ way_final: $(WAY_DIR)/final.png
 way_gds: $(WAY_DIR)/final.gds
 way_route: way_final way_gds way_abstract
 .PHONY: way_cts way_global_route way_detail_route way_final way_gds way_route
+
+# IR DROP
+# Static drop on each rail at the slow corner, fed at the M6 pins, with the macros' power from the
+# limits. It stands in for sign-off's ir check where the workload cannot run, and runs in OpenROAD
+# on the DEF as that check does, with the power and the drop in sessions of their own. Every net
+# without a clock toggles 0.2 times a cycle and every clock net at its full rate, gated or not.
+# The cells then draw 13 mW, against 7.4 mW in the workload.
+WAY_IR_INPUT ?= $(WAY_DIR)/final.def
+WAY_IR_ACTIVITY ?= 0.2
+WAY_IR_REPORTS ?= $(WAY_DIR)/reports
+
+way_ir: export CORNER = SS
+way_ir: export IR_INPUT = $(WAY_IR_INPUT)
+way_ir: export IR_SDC = constraints/keymatch_way.func.sdc
+way_ir: export IR_LIMITS = signoff/keymatch_way.limits.toml
+way_ir: export IR_ACTIVITY = $(WAY_IR_ACTIVITY)
+way_ir: export REPORTS = $(WAY_IR_REPORTS)
+way_ir: $(WAY_IR_INPUT) scripts/check_ir_way.tcl
+	@mkdir -p $(WAY_IR_REPORTS) && rm -f $(WAY_IR_REPORTS)/ir.txt $(WAY_IR_REPORTS)/ir_power.txt
+	IR_STEP=power $(VIEWER) -threads $(THREADS) scripts/check_ir_way.tcl > $(WAY_IR_REPORTS)/ir_power.log 2>&1 \
+	  || (tail -20 $(WAY_IR_REPORTS)/ir_power.log; exit 1)
+	IR_STEP=drop $(VIEWER) -threads $(THREADS) scripts/check_ir_way.tcl > $(WAY_IR_REPORTS)/ir.log 2>&1; status=$$?; \
+	  cat $(WAY_IR_REPORTS)/ir.txt 2>/dev/null || tail -20 $(WAY_IR_REPORTS)/ir.log; exit $$status
+.PHONY: way_ir

@@ -68,18 +68,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The port was held low by a tie cell until now. It joins the last flop's output, through a
-  # buffer where that net already leaves by another port.
+  # The port was held low by a buffer behind a tie cell until now. It joins the last flop's output,
+  # through a buffer where that net already leaves by another port. The old net keeps the port's
+  # name, which sign-off reads as the port, so it goes with its buffer and with the tie as far as
+  # nothing else reads them (the tie also holds a clock gate's SE).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set held [$port getNet]
   $port disconnect
-  foreach iterm [$held getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$held getITerms]] == 1} {
-      odb::dbInst_destroy $inst
+  while {$held ne "NULL" && [llength [$held getBTerms]] == 0} {
+    set driver ""
+    set read 0
+    foreach iterm [$held getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { set read 1 }
     }
+    if {$read} break
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        error "scan_out\[$chain\] was held by [$driver getName], neither a buffer nor a tie"
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} { set next [$input getNet] }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $held
+    set held $next
   }
-  if {[llength [$held getITerms]] == 0} { odb::dbNet_destroy $held }
   if {[llength [$previous getBTerms]] == 0} {
     $port connect $previous
   } else {

@@ -7,33 +7,6 @@ proc driver_of {net} {
   return [[$net getFirstOutput] getInst]
 }
 
-# LEFTOVER SCAN OUTPUT NETS
-# Stitching moved each scan output port onto its chain, but the net that held the port low keeps the
-# port's name, with its buffer and tie cell. Sign-off reads a net of that name as the port, and sees
-# two drivers on it. Buffers and ties that drive nothing are removed until none is left.
-set leftover 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
-    set drivers {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
-    }
-    if {$loads || [llength $drivers] != 1} continue
-    set driver [lindex $drivers 0]
-    if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} continue
-    puts "Removed [$driver getName] ([[$driver getMaster] getName]) on [$net getName]"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    incr leftover
-  }
-}
-puts "Removed $leftover cells that drive nothing"
-
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, and the tree is routed on M4 to M6 (M5 has 19).
 set_wire_rc -clock -layer M5
