@@ -286,8 +286,9 @@ BIST_FAIL0 to BIST_FAIL2 change when the BIST start's own result is formed, and 
 the previous run read as zero from then until the run finishes. The ``bist_fail`` port follows
 the fail bits, so it also clears about 15 cycles after the start, not on the accepting edge.
 Lookups answered as misses in the window count in LOOKUPS, and updates refused as BUSY in the
-window count in REFUSED. A BIST run takes under 5,500 cycles from the command at the key port to the rise of
-``bist_done``, against the specification's limit of 10,000.
+window count in REFUSED. A BIST run takes at least 5,376 cycles (two backgrounds of 2,560 and the clear of 256) and under
+5,500 cycles from the command at the key port to the rise of ``bist_done``, against the
+specification's limit of 10,000.
 
 Reset
 -----

@@ -27,12 +27,16 @@ module keymatch
 
   input  logic              scan_en,
   input  logic              test_mode,
+  // The top's own chain inputs stay open until the chains are stitched.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [CHAINS-1:0] scan_out
 );
 
-  // Beats leave the broadcast bank on edge 3 and return on edge 12.
-  localparam int RETURN_STAGES = 10;
+  // Control leaves the broadcast on edge 3 and the key on edge 4. The ways
+  // answer on edge 12, and the match return loads on edge 13.
+  localparam int RETURN_STAGES = 11;
   localparam int BEAT_FIELDS = 61;
 
   // RESET
@@ -63,6 +67,7 @@ module keymatch
 
   // INGRESS
   logic         bist_running;
+  logic         bist_request;
   logic         bist_accept;
   logic         in_valid;
   logic         in_command;
@@ -84,6 +89,7 @@ module keymatch
     .key_ready    (key_ready),
     .way_ready    (mt_ready),
     .bist_running (bist_running),
+    .bist_request (bist_request),
     .bist_accept  (bist_accept),
     .beat_valid   (in_valid),
     .beat_command (in_command),
@@ -299,6 +305,7 @@ module keymatch
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .test_mode      (test_mode),
+    .request        (bist_request),
     .start          (bist_accept),
     .start_result   (bist_result),
     .way_done       (way_bist_done),

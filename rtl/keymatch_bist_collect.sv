@@ -7,7 +7,8 @@ module keymatch_bist_collect #(
   input  logic                   rst_sync_n,
   input  logic                   test_mode,
 
-  input  logic                   start,          // accepted BIST start, at the key port
+  input  logic                   request,        // BIST start at the key port
+  input  logic                   start,          // accepted BIST start, one edge later
   input  logic                   start_result,   // its result, at the combiner
   input  logic [WAYS-1:0]        way_done,
   input  logic [WAYS*MACROS-1:0] way_fail,
@@ -51,25 +52,34 @@ module keymatch_bist_collect #(
   // RUN TRACKING
   // A way still shows the done flag of its previous run for a few cycles after
   // the start, so its done flag counts only after it has been seen low.
-  // The start arrives late from the key port, so only the window and the done
-  // flag move on its own edge. The way flags are cleared one edge later, and
-  // finish waits for that.
+  // The way flags are cleared one edge after the start, and finish waits for
+  // that.
   assign finish = running & !start_seen & (&started) & (&done_capture);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       start_seen <= 1'b0;
       running <= 1'b0;
-      bist_done <= 1'b0;
     end else begin
       start_seen <= start;
       if (start) begin
         running <= 1'b1;
-        bist_done <= 1'b0;
       end else if (finish) begin
         running <= 1'b0;
-        bist_done <= 1'b1;
       end
+    end
+  end
+
+  // DONE FLAG
+  // The flag must fall on the edge that takes the start, so it is decoded
+  // straight from the key port while the window opens one edge later. A start
+  // taken in the window finds it low already, and a finish on the same edge
+  // wins.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bist_done <= 1'b0;
+    end else begin
+      bist_done <= finish | (bist_done & !request);
     end
   end
 

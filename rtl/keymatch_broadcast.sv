@@ -1,4 +1,4 @@
-// Broadcast bank at the spine midpoint that drives every way's beat ports.
+// Broadcast banks at the spine midpoint that drive every way's beat ports.
 module keymatch_broadcast #(
   parameter int WAYS = 8
 ) (
@@ -29,7 +29,9 @@ module keymatch_broadcast #(
   output logic            bist_start
 );
 
-  logic bank_clk;
+  logic         bank_clk;
+  logic         key_clk;
+  logic [511:0] bank_key;
 
   // VALID BITS
   // lk_wake loads one edge ahead of the bank, from the same decode.
@@ -47,7 +49,7 @@ module keymatch_broadcast #(
     end
   end
 
-  // BEAT BANK
+  // CONTROL BANK
   // A high lk_wake announces exactly the beats that the next edge sends.
   keymatch_clock_gate u_bank_gate (
     .clk_in      (clk),
@@ -57,12 +59,26 @@ module keymatch_broadcast #(
   );
 
   always_ff @(posedge bank_clk) begin
-    lk_key <= stage_key;
+    bank_key <= stage_key;
     lk_len <= stage_len;
     lk_bucket <= stage_bucket;
     lk_fp <= stage_fingerprint;
     up_op <= stage_op;
     up_slot <= stage_slot;
+  end
+
+  // KEY BANK
+  // The ways load the key one edge after their control, so lk_key leaves one
+  // edge after the control bank. A BIST start carries no key.
+  keymatch_clock_gate u_key_gate (
+    .clk_in      (clk),
+    .enable      (lk_valid | (|up_valid)),
+    .test_enable (test_mode),
+    .clk_out     (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    lk_key <= bank_key;
   end
 
 endmodule

@@ -183,7 +183,13 @@ module keymatch_combine #(
 
   // RESULT-OUT REGISTER
   // The fields load zero while no result is present, so the port never shows
-  // stale data beside a low res_valid.
+  // stale data beside a low res_valid. The reset clears them too, because a
+  // result in flight would otherwise load its fields on the edge that drops
+  // res_valid.
+  logic result_present;
+
+  assign result_present = rst_sync_n & combined_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       res_valid <= 1'b0;
@@ -193,11 +199,11 @@ module keymatch_combine #(
   end
 
   always_ff @(posedge clk) begin
-    res_hit <= combined_valid & combined_hit;
-    res_index <= combined_valid ? combined_index : '0;
-    res_tag <= combined_valid ? combined_tag : '0;
-    res_cfg <= combined_valid & combined_cfg;
-    res_data <= combined_valid ? combined_data : '0;
+    res_hit <= result_present & combined_hit;
+    res_index <= result_present ? combined_index : '0;
+    res_tag <= result_present ? combined_tag : '0;
+    res_cfg <= result_present & combined_cfg;
+    res_data <= result_present ? combined_data : '0;
   end
 
 endmodule

@@ -15,18 +15,22 @@ module keymatch_delay_line #(
 );
 
   logic [STAGES:1]            valid_q;
-  logic [STAGES:0]            valid;
+  logic [STAGES-1:0]          valid;      // load enable of the next stage
   logic [STAGES:0][WIDTH-1:0] chain;
 
-  assign valid = {valid_q, in_valid};
+  assign valid[0] = in_valid;
   assign chain[0] = in_data;
+
+  for (genvar s = 1; s < STAGES; s++) begin : enable
+    assign valid[s] = valid_q[s];
+  end
 
   // VALID CHAIN
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= valid[STAGES-1:0];
+      valid_q <= valid;
     end
   end
 

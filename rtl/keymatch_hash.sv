@@ -13,13 +13,12 @@ module keymatch_hash (
 );
 
   localparam int BITS = 520;
-  localparam int HALF = 260;
   localparam logic [31:0] POLY = 32'h82F63B78;
 
   // COLUMN MASKS
   // Bit p of row r says whether message bit p flips CRC bit r. Message bits
   // enter LSB first, byte 0 first, and the length byte last.
-  function automatic logic [BITS-1:0] crc_row(input int row);
+  function automatic logic [BITS-1:0] crc_row(input logic [4:0] row);
     logic [31:0] column;
     logic [BITS-1:0] mask;
     column = POLY;
@@ -42,25 +41,32 @@ module keymatch_hash (
 
   localparam logic [31:0] OFFSET = crc_offset();
 
-  logic [BITS-1:0] message;
-  logic [23:0]     low_next;
-  logic [23:0]     high_next;
-  logic [23:0]     low_sum;
-  logic [23:0]     high_sum;
-  logic [23:0]     crc_used;
-  logic            sum_clk;
-  logic            result_clk;
+  localparam int GROUPS = 8;
+  localparam int WIDTH = 512 / GROUPS;
+
+  logic [BITS-1:0]         message;
+  logic [GROUPS-1:0][23:0] part_next;
+  logic [GROUPS-1:0][23:0] part_sum;
+  logic [23:0]             crc_used;
+  logic                    sum_clk;
+  logic                    result_clk;
 
   assign message = {1'b0, in_len, in_key};
 
   // PARTIAL SUMS
   // Only CRC bits 7..0 and 31..16 are used, so bits 15..8 are not built.
+  // The length mask sits in front of this stage, so each sum covers only one
+  // group of eight bytes and the next stage adds the groups. The length byte
+  // joins the last group.
   for (genvar k = 0; k < 24; k++) begin : term
     localparam int ROW = (k < 8) ? k : k + 8;
-    localparam logic [BITS-1:0] MASK = crc_row(ROW);
+    localparam logic [BITS-1:0] MASK = crc_row(5'(ROW));
 
-    assign low_next[k] = ^(message[HALF-1:0] & MASK[HALF-1:0]);
-    assign high_next[k] = ^(message[BITS-1:HALF] & MASK[BITS-1:HALF]);
+    for (genvar g = 0; g < GROUPS - 1; g++) begin : group
+      assign part_next[g][k] = ^(message[WIDTH*g +: WIDTH] & MASK[WIDTH*g +: WIDTH]);
+    end
+
+    assign part_next[GROUPS-1][k] = ^(message[BITS-1:WIDTH*(GROUPS-1)] & MASK[BITS-1:WIDTH*(GROUPS-1)]);
   end
 
   keymatch_clock_gate u_sum_gate (
@@ -71,12 +77,16 @@ module keymatch_hash (
   );
 
   always_ff @(posedge sum_clk) begin
-    low_sum <= low_next;
-    high_sum <= high_next;
+    part_sum <= part_next;
   end
 
   // COMBINE
-  assign crc_used = low_sum ^ high_sum ^ {OFFSET[31:16], OFFSET[7:0]};
+  always_comb begin
+    crc_used = {OFFSET[31:16], OFFSET[7:0]};
+    for (int g = 0; g < GROUPS; g++) begin
+      crc_used = crc_used ^ part_sum[g];
+    end
+  end
 
   keymatch_clock_gate u_result_gate (
     .clk_in      (clk),
