@@ -65,6 +65,19 @@ module keymatch
   logic [WAYS-1:0]              way_bist_done;
   logic [WAYS-1:0][WAY_MACROS-1:0] way_bist_fail;
 
+  // READY RETURN
+  // The ways' clear-done levels cross up to 700 um of spine to the ingress, so they take one
+  // register on the way. key_ready then rises a cycle later.
+  logic [WAYS-1:0] ready_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ready_return <= '0;
+    end else begin
+      ready_return <= mt_ready;
+    end
+  end
+
   // INGRESS
   logic         bist_running;
   logic         bist_request;
@@ -87,7 +100,7 @@ module keymatch
     .key_len      (key_len),
     .key_tag      (key_tag),
     .key_ready    (key_ready),
-    .way_ready    (mt_ready),
+    .way_ready    (ready_return),
     .bist_running (bist_running),
     .bist_request (bist_request),
     .bist_accept  (bist_accept),
