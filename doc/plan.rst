@@ -18,8 +18,9 @@ latency is 15 cycles against the specification's limit of 16.
 =====  ======  ==============================================================================
 Edge   Level   Register
 =====  ======  ==============================================================================
-0      top     key-in: key, length, tag, valid; BIST window decode
-1      top     first half of the CRC-32C partial sums; command decode and checks
+0      top     key-in: raw key, length, tag, valid, per-group length compares
+1      top     masked key; CRC-32C partial sums of eight byte groups; command decode; BIST
+               window
 2      top     CRC-32C result: bucket and fingerprint; send decisions; ``lk_wake``
 3      top     control broadcast bank at the spine midpoint
 4      top     key broadcast bank at the spine midpoint
@@ -46,9 +47,11 @@ Every SRAM input pin is driven straight from a register, and the BIST multiplexe
 that register, so BIST adds nothing to a functional path into a macro. Read data goes through
 the compare logic to a register in the same cycle.
 
-Bytes past a key's length are zeroed ahead of the key-in register, so the hash and every
-compare see the masked key. A lookup is masked by ``key_len``, an insert by the length in its
-header, and other commands are not masked.
+Bytes past a key's length are zeroed between the key-in register and the first CRC stage, so
+the hash and every compare see the masked key. A lookup is masked by ``key_len``, an insert by
+the length in its header, and other commands are not masked. The key-in register holds the raw
+bytes and, for each group of eight bytes, whether the length ends above, inside or below it, so
+the port paths carry only a few gates after their 290 ps input delay.
 
 Way partition
 -------------
@@ -203,3 +206,44 @@ macros and about 96 um2 of taps, so 62% utilization asks for a core of 22,400 um
 
 A 10 um channel still holds about 280 vertical tracks on M3 for the 534 macro pins that face it,
 which reach the channel on M4.
+
+Top floorplan
+-------------
+
+The top places its eight partitions in two rows of four, flush with the north and south die
+edges, and keeps its own logic in the spine between them. The outline follows from the
+partition's abstract at every run.
+
+* Partition origins sit on a 0.432 um grid, the least common multiple of the site width and the
+  M3 and M5 track pitches, so upright and mirrored copies are on track.
+* A column pitch of 198.72 um leaves channels of 10.80 um, within the 12 um limit. The die is
+  784 um wide.
+* The spine must carry about 1,300 horizontal nets west of its midpoint on half the M4 and M6
+  tracks. At 76 um it has 2,770 such tracks, so 47% are used. The die height is 2 x 132.30 +
+  76 um rounded up to whole rows, 340.74 um, so the outline is 2.3 times as wide as it is tall.
+* Ways 0 to 3 form the north row (R0) and ways 4 to 7 the south row (MX) from west to east,
+  so every partition's pins face the spine.
+* Rows exist only in the spine, 1 um clear of the partitions. Taps stand every 25 um.
+* The key pins are on the west edge within the spine's height, the result pins on the east edge,
+  and the clock, reset, test and scan pins on the south edge, ``clk`` at its middle. Each
+  partition's scan pins leave through the south channel nearest to them.
+* The ingress sits at the west end next to the key pins, the two broadcast banks at the spine
+  midpoint (each register in a band centred between the partition pins it drives), and the
+  result registers at the east end next to the result pins. The hasher is left to the placer,
+  which puts it between the ingress and the broadcast.
+
+The partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins on M6. The top
+joins them with M7 straps over each partition, from an M8 and M9 mesh of 1.6 um straps at a
+10 um pitch. Bumps of each rail stand 40 um apart, staggered by 20 um between the rails. The
+3% static-drop limit is shared as 1% inside a partition and 2% at the top, because their drops
+add.
+
+Size
+----
+
+The first synthesis gave about 9,600 cells per partition and 12,600 at the top (the way
+black-boxed), against the architecture's estimates of 28,000 and 32,000. As placed, a partition
+holds about 14,300 instances and the top 27,500 (taps included), so eight ways give about
+142,000 cells in all, well short of the 256,000 the requirements expect. The table's capacity and
+the throughput do not depend on the cell count, and no logic is added to reach a size. Fewer ways
+would only move the total further from 256,000, so ``WAYS`` stays at 8, the top of its range.
