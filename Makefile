@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
