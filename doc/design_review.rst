@@ -136,3 +136,86 @@ Second review
        contents survive shifting. Scan patterns for the comparators write known words, then
        read and capture.
      - gate-level scan shift simulation (not built yet)
+
+Review of the revised plan
+--------------------------
+
+The plan was reviewed again after the first synthesis changed it (registered partition inputs
+and a latency of 15, 10 um stage channels, the model-checked pending rule, the BIST window and
+the top floorplan). The reviewer had only the requirements, the plan and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan's top column pitch (198.72 um) was that of the old 187.92 um partition, so with
+       the narrowed partition (175.93 um) the channels would be 22.8 um against 12.
+     - serious
+     - The flow derives the pitch from the partition's abstract at every run. The placed top has
+       a pitch of 187.056 um and channels of 11.12 um; the plan's figures were corrected.
+     - top floorplan check (``make top_check``)
+   * - V2
+     - Updates to one way with only lookups between them, however far apart, never give that
+       way a free slot, so every update from the third on is refused once: two slots per update,
+       not one. The plan claimed this only for runs of updates.
+     - serious
+     - No fix with one single-port fingerprint bank per way and no write mask: each insert or
+       delete needs a read and a write. The interface now states exactly when updates cost one
+       slot (ways taken in turn) and when two, and it stands as a listed limit.
+     - bench runs ``workload`` (ways in turn, 100% throughput) and ``same_way`` (slots lost per
+       update)
+   * - V3
+     - ``key_ready`` and ``res_valid`` were synchronously reset registers, so in the cycle after
+       ``rst_n`` fell a beat could meet the acceptance rule while the logic behind the port was
+       in reset, and give no result.
+     - serious
+     - Both are cleared asynchronously from the synchronized reset and fall with ``rst_n``.
+     - bench run ``reset``
+   * - V4
+     - Register reads near the end of BIST saw the run's end before the beats accepted after
+       them did, so a STATUS read said "done" and a later insert was refused as busy.
+     - serious
+     - A register read reports the BIST state as of its own acceptance, and the window is
+       defined at the ports by ``bist_done``.
+     - bench run ``bist``
+   * - V5
+     - The BIST window's end was defined both by the port and by the ways' internal done flags,
+       which differ by one or two edges.
+     - minor
+     - The interface defines it by the ``bist_done`` port alone.
+     - bench run ``bist``
+   * - V6
+     - A direct metadata write needs ``lk_key[63:0]`` in the fingerprint bank's write-data
+       register on the edge the key arrives, and the clock enable register ORs four ports, so
+       not every input goes straight into a plain register.
+     - minor
+     - Both paths are two gates deep and are now listed and budgeted in the plan; the synthesis
+       timing gave them 138 and 117 ps of slack.
+     - partition sign-off, check ``slack``
+   * - V7
+     - The plan's bump text ("staggered by 20 um") would put VSS bumps on VDD straps of a 10 um
+       mesh.
+     - minor
+     - The bumps of the two rails are offset by 25 um in x, and sign-off's feed points lie on the
+       straps of each bump's own net under its pad.
+     - top-level sign-off, check ``ir``
+   * - V8
+     - With stage gates on the valid, an output register of the partition could hold its last
+       answer after an isolated beat.
+     - minor
+     - Already handled: the answer registers reload zero on the edge after the answer, which the
+       partition's development test compared in every cycle. The top captures ``mt_`` only on
+       its own valid, so the top-level bench cannot see a held value.
+     - not covered by a committed test
+   * - V9
+     - 61.7% placed utilization fails a check that reads the 62% target as a minimum.
+     - minor
+     - The plan states the tolerance of 2 points and its reason; after routing the partition is
+       63.1% full.
+     - partition floorplan check (``make way_check``)

@@ -254,10 +254,15 @@ in this order:
 Two free slots in a row therefore write back both entries, the older first, and an update
 refused as BUSY and retried in the next slot is accepted.
 
-With updates spread over two or more ways, every way gets a free slot within two slots of each
-update and no update is refused. A run of inserts or deletes to one way under a full lookup load
-gets no free slot, so the third is refused and its retry succeeds: each such update then costs
-two slots.
+A way writes back only in slots that do not use its fingerprint bank: idle cycles, and commands
+that are not for that way. Under a full lookup load, updates that take the ways in
+turn (way 0, way 1, way 0, and so on, with any number of lookups between them) are never
+refused, because each update of one way is a free slot for the others and keeps at most two
+entries of every way held. Updates to one way with nothing but
+lookups between them, however far apart, find no free slot: the third is refused, its retry
+succeeds, and from then on every such update is refused once, so each costs two slots. This is a
+limit of the single-port fingerprint bank, which needs a read and a write for every insert or
+delete.
 
 BIST
 ----

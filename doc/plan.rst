@@ -43,6 +43,13 @@ partition input now goes straight into a plain register, and the key follows its
 cycle, so the key needs no extra stage inside the eight partitions. The cost is one cycle of
 latency and one 512-bit register bank at the top.
 
+Two partition inputs feed more than a plain register. ``lk_key[63:0]`` also reaches the
+fingerprint bank's write-data register through the write-data multiplexer (a direct metadata
+write is written in its own slot, so its word cannot wait for the key register), and
+``lk_wake``, ``lk_valid``, ``up_valid`` and ``bist_start`` reach the root clock gate's enable
+register through one OR. Both are two gates deep and had 138 and 117 ps of slack in the first
+timing synthesis of the registered inputs.
+
 Every SRAM input pin is driven straight from a register, and the BIST multiplexer sits ahead of
 that register, so BIST adds nothing to a functional path into a macro. Read data goes through
 the compare logic to a register in the same cycle.
@@ -204,6 +211,10 @@ macros and about 96 um2 of taps, so 62% utilization asks for a core of 22,400 um
   before placement and 61.7% after it.
 * Die: the core plus a margin of 1.08 um on each side, 175.93 x 132.30 um.
 
+The floorplan check allows 2 points either way around 62%, because row snapping moves the
+figure by under 0.3 points and repair before the clock tree adds about one. After routing, with
+the clock tree and hold buffers, the partition is 63.1% full.
+
 A 10 um channel still holds about 280 vertical tracks on M3 for the 534 macro pins that face it,
 which reach the channel on M4.
 
@@ -216,11 +227,11 @@ partition's abstract at every run.
 
 * Partition origins sit on a 0.432 um grid, the least common multiple of the site width and the
   M3 and M5 track pitches, so upright and mirrored copies are on track.
-* A column pitch of 198.72 um leaves channels of 10.80 um, within the 12 um limit. The die is
-  784 um wide.
+* The partition is 175.93 um wide, so a column pitch of 187.056 um (433 grid steps) leaves
+  channels of 11.12 um, within the 12 um limit. The die is 3 x 187.056 + 175.93 = 737.1 um wide.
 * The spine must carry about 1,300 horizontal nets west of its midpoint on half the M4 and M6
   tracks. At 76 um it has 2,770 such tracks, so 47% are used. The die height is 2 x 132.30 +
-  76 um rounded up to whole rows, 340.74 um, so the outline is 2.3 times as wide as it is tall.
+  76 um rounded up to whole rows, 340.74 um, so the outline is 2.16 times as wide as it is tall.
 * Ways 0 to 3 form the north row (R0) and ways 4 to 7 the south row (MX) from west to east,
   so every partition's pins face the spine.
 * Rows exist only in the spine, 1 um clear of the partitions. Taps stand every 25 um.
