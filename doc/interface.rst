@@ -40,8 +40,9 @@ Port                      Dir    Bits        Use
 ``CHAINS`` is ``WAYS * WAY_CHAINS + TOP_CHAINS`` (see the plan). In functional use ``scan_en``
 and ``test_mode`` are held low.
 
-Every output is driven from a register. While ``res_valid`` is low, ``res_hit``,
-``res_index``, ``res_tag``, ``res_cfg`` and ``res_data`` are all zero.
+Every output is driven from a register. While ``res_valid`` is low, the other result fields
+(``res_hit``, ``res_index``, ``res_tag``, ``res_cfg`` and ``res_data``) are zero, except between
+the fall of ``rst_n`` and the next rising edge of ``clk``.
 
 Key bus
 -------
@@ -50,8 +51,8 @@ A beat is accepted on a rising edge of ``clk`` when ``key_valid`` and ``key_read
 high. A beat presented while ``key_ready`` is low is dropped and gives no result. The bus has no
 backpressure, so a new beat can be accepted on every edge.
 
-``key_ready`` is a level. It is low while the reset is asserted and during the table clear that
-follows it, and high at all other times, including during BIST.
+``key_ready`` is a level. It is low from the fall of ``rst_n`` to the end of the table clear
+that follows the reset, and high at all other times, including during BIST.
 
 Every accepted beat gives exactly one result. If a beat is accepted on edge ``n``, its result
 is on the result bus (``res_valid`` high) in the cycle that follows edge ``n + 15``. The
@@ -97,14 +98,14 @@ Table
 Each way holds 256 buckets of two slots, so the table holds ``WAYS * 512`` entries. Each entry
 has 32 bits of metadata and up to 64 key bytes.
 
-==========  ======  ===========================================
-Bits        Field   Meaning
-==========  ======  ===========================================
-31          valid   the entry is in use
-30..23      version incremented by every insert into the slot
-22..16      length  key length in bytes, 1 to 64
-15..0       fp      fingerprint of the key (``crc[31:16]``)
-==========  ======  ===========================================
+==========  =======  ===========================================
+Bits        Field    Meaning
+==========  =======  ===========================================
+31          valid    the entry is in use
+30..23      version  incremented by every insert into the slot
+22..16      length   key length in bytes, 1 to 64
+15..0       fp       fingerprint of the key (``crc[31:16]``)
+==========  =======  ===========================================
 
 The two slots of a bucket share one 64-bit metadata word: slot 0 in bits 31..0 and slot 1 in
 bits 63..32. After reset and after BIST, every metadata word is zero, so the table is empty.
@@ -193,7 +194,7 @@ Addr     Name            Access  Reset      Content
 0x00     CONTROL         rw      0x1        bit 0: counters enabled; bit 1: writing 1 clears
                                             every counter (reads 0); other bits read 0
 0x01     STATUS          ro      --         bit 0: ready (``key_ready``); bit 1: BIST running;
-                                            bit 2: ``bist_done``; bit 3: ``bist_fail``;
+                                            bit 2: BIST done; bit 3: BIST failed;
                                             bits 7..4: ``WAYS``
 0x02     LOOKUPS         ro      0          lookups answered
 0x03     HITS            ro      0          lookups answered as hits
@@ -209,7 +210,8 @@ Addr     Name            Access  Reset      Content
 The counters wrap at 2^32 and count only while CONTROL bit 0 is set. They count results as they
 leave the result port. Register commands take effect in result order: a register read returns
 the state after every result ahead of it (counters included) and after every earlier register
-write. A register write that sets CONTROL bit 1 clears the counters after counting every
+write. The BIST state is the exception, and a read reports it as of its own acceptance (see
+BIST). A register write that sets CONTROL bit 1 clears the counters after counting every
 earlier result, and a write that changes bit 0 applies from the next result onward.
 
 Fail bit ``9w + m`` belongs to macro ``m`` of way ``w``: ``m`` = 0 is the fingerprint bank and
@@ -269,31 +271,39 @@ BIST
 
 A BIST start command runs March C- with a solid and a checkerboard background on all
 ``WAYS * 9`` macros at once, then writes zero to every metadata word. ``bist_done`` falls on the
-edge that accepts the command and rises when every way has finished. From the BIST start to
-the rise of ``bist_done`` (the BIST window):
+edge that accepts the command and rises when every way has finished. A BIST run takes at least
+5,376 cycles (two backgrounds of 2,560 and the clear of 256) and under 5,500 cycles from the
+command at the key port to the rise of ``bist_done``, against the specification's limit of
+10,000.
 
-* lookups accepted in the window are answered as misses;
+A beat is in the BIST window when it is accepted after the edge that accepts the BIST start and
+no later than the edge on which ``bist_done`` rises. In the window:
+
+* lookups are answered as misses;
 * inserts, deletes, metadata writes, read entries and further BIST starts are refused as BUSY;
 * register reads and writes and no-operations are served.
 
-A beat accepted on the edge after ``bist_done`` is first seen high, or later, is served
-normally, and finds an empty table. Lookups and updates accepted before the BIST start finish
-with the table as it was. The fail bits of a run are loaded when its ways finish, and
-``bist_fail`` is their OR. ``bist_done`` and ``bist_fail`` are low after reset.
+The beat accepted on the edge after the one on which ``bist_done`` rises, and every later one,
+is served normally and finds an empty table. Lookups and updates accepted before the BIST start finish
+with the table as it was. Lookups and updates in the window are answered by the top and never
+reach a way. Lookups answered as misses in the window count in LOOKUPS, and updates refused as
+BUSY in the window count in REFUSED.
 
-Lookups and updates accepted in the BIST window are answered by the top and never reach a way.
-The window ends in the first cycle in which every way's own ``bist_done`` is high after having
-been low since the BIST start was accepted. A way whose ``bist_done`` is low when the command is
-accepted, as after reset, counts as having been low.
+A register read reports the BIST state as it was when the read was accepted:
 
-Register reads see BIST in result order, like everything else: STATUS bits 1 and 2 and
-BIST_FAIL0 to BIST_FAIL2 change when the BIST start's own result is formed, and the fail bits of
-the previous run read as zero from then until the run finishes. The ``bist_fail`` port follows
-the fail bits, so it also clears about 15 cycles after the start, not on the accepting edge.
-Lookups answered as misses in the window count in LOOKUPS, and updates refused as BUSY in the
-window count in REFUSED. A BIST run takes at least 5,376 cycles (two backgrounds of 2,560 and the clear of 256) and under
-5,500 cycles from the command at the key port to the rise of ``bist_done``, against the
-specification's limit of 10,000.
+==============================  ==================  ============================================
+Field                           Read in the window  Read outside the window
+==============================  ==================  ============================================
+STATUS bit 1 (running)          1                   0
+STATUS bit 2 (done)             0                   1 if a run has finished since reset
+STATUS bit 3 (failed)           0                   OR of the fail bits below
+BIST_FAIL0 to BIST_FAIL2        0                   fail bits of the last run that finished
+                                                    before the read, 0 if none has since reset
+==============================  ==================  ============================================
+
+The ``bist_fail`` port is the OR of the fail bits, which the ways load when they finish. It
+clears when the BIST start's own result is formed, 14 edges after the edge that accepts the
+start, not on that edge. ``bist_done`` and ``bist_fail`` are low after reset.
 
 Reset
 -----
@@ -301,8 +311,9 @@ Reset
 There is one reset. ``rst_n`` is asserted asynchronously and must stay low for at least 4
 rising edges of ``clk``, with the clock running. Its release is synchronized inside.
 
-While ``rst_n`` is low, and from the second rising edge after it falls, ``key_ready`` and
-``res_valid`` are low. Beats in flight when the reset falls give no result. The reset clears
+``key_ready`` and ``res_valid`` are low from the fall of ``rst_n``, without waiting for a clock
+edge, so no beat is accepted while the reset is asserted. The other result fields are cleared on
+the next rising edge. Beats in flight when the reset falls give no result. The reset clears
 the pending entries, the registers (to their reset values), ``bist_done`` and ``bist_fail``,
 and stops a BIST run. It does not clear the macros itself; instead, after its release every way
 writes zero to all 256 metadata words of its fingerprint bank. ``key_ready`` rises once every
@@ -372,8 +383,8 @@ Port            Dir    Bits  Use
 ``bist_fail``   out    9     per macro: fail bit of the last run
 ``scan_en``     in     1     scan shift enable
 ``test_mode``   in     1     test mode
-``scan_in``     in     ``WAY_CHAINS``  scan chain inputs
-``scan_out``    out    ``WAY_CHAINS``  scan chain outputs
+``scan_in``     in     6     scan chain inputs (``WAY_CHAINS``)
+``scan_out``    out    6     scan chain outputs (``WAY_CHAINS``)
 ==============  =====  ====  ==============================================================
 
 The control ports (``lk_wake`` aside) carry a beat in cycle ``c``, and ``lk_key`` carries its key

@@ -140,6 +140,15 @@ fingerprint word. One background takes 2,560 cycles, so a run takes 2 x 2,560 + 
 cycles in the engine, plus the pipeline drain before it starts and the collection after it,
 against the specification's limit of 10,000.
 
+The collector at the top registers each way's ``bist_done`` once. A way has finished when its
+level is high after having been low since the start was accepted, and a level that is already
+low at the start, as after reset, counts as low. The edge on which the last way is seen finished
+raises ``bist_done`` and clears the window flag at the ingress, so the window seen at the ports
+and the one that squashes beats are the same. Every beat carries its window flag down the delay
+line, and a register read from the window has STATUS bits 1 to 3 and the fail bits replaced by
+the running state, because the run's end reaches the register file up to 14 edges before the
+last such read is answered.
+
 Scan flops are the kit's SDFH cells, which have only an inverted output, so chains invert.
 Chains stay within one level. Each way has its own six chains, wired straight to top scan
 ports, and the top has six of its own. No chain holds more than 800 flops.

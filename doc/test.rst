@@ -57,12 +57,12 @@ The figures are those of the layout at the commit named in the README. Each part
 are wired straight to top scan ports, so they shift in parallel with the top's. The longest
 chain sets the shift length, 735 cycles.
 
-==============  ==========  =============  ==============================================
+==============  ===========  =============  ==============================================
 Phase           ``scan_en``  ``test_mode``  Clock
-==============  ==========  =============  ==============================================
-shift           1           1              ``clk`` at up to 100 MHz
-capture         0           1              one or more ``clk`` pulses
-==============  ==========  =============  ==============================================
+==============  ===========  =============  ==============================================
+shift           1            1              ``clk`` at up to 100 MHz
+capture         0            1              one or more ``clk`` pulses
+==============  ===========  =============  ==============================================
 
 ``test_mode`` opens every clock gate except the macros' own, so every flop is clocked in shift
 and capture. The macros' clock passes a gate that is closed while ``scan_en`` is high, so their
@@ -70,8 +70,8 @@ contents survive shifting. Patterns for the key comparators and the other logic 
 therefore write known words to the macros in capture cycles, then read them and capture the
 result, while BIST covers the macros themselves.
 
-The reset synchronizer's two flops have an asynchronous clear and no scan twin, so they stay off
-the chains. ``rst_n`` must be held high during shift and capture.
+The reset synchronizer's two flops and the ``key_ready`` and ``res_valid`` registers have an
+asynchronous clear and no scan twin, so they stay off the chains. ``rst_n`` must be held high during shift and capture.
 
 The scan insertion and stitching are done by the layout flow after the floorplan and after a
 first global placement. A gate-level simulation that shifts through every chain is not written

@@ -40,7 +40,11 @@ module keymatch
   localparam int BEAT_FIELDS = 61;
 
   // RESET
+  // The synchronized reset is the top's synchronous reset and also the
+  // asynchronous clear of key_ready and res_valid, which must fall with rst_n.
+  /* verilator lint_off SYNCASYNCNET */
   logic            rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [WAYS-1:0] way_rst_n;
 
   keymatch_reset_sync u_reset_sync (
@@ -307,7 +311,6 @@ module keymatch
   );
 
   // BIST STATUS
-  logic                       status_running;
   logic                       status_done;
   logic [WAYS*WAY_MACROS-1:0] fail_bits;
 
@@ -326,7 +329,6 @@ module keymatch
     .running        (bist_running),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
-    .status_running (status_running),
     .status_done    (status_done),
     .fail_bits      (fail_bits)
   );
@@ -347,7 +349,7 @@ module keymatch
     .write_data    (beat_write_data),
     .read_data     (register_data),
     .key_ready     (key_ready),
-    .bist_running  (status_running),
+    .bist_window   (beat_squash),
     .bist_done     (status_done),
     .bist_fail     (bist_fail),
     .fail_bits     (fail_bits)

@@ -16,7 +16,6 @@ module keymatch_bist_collect #(
   output logic                   running,
   output logic                   bist_done,
   output logic                   bist_fail,
-  output logic                   status_running,
   output logic                   status_done,
   output logic [WAYS*MACROS-1:0] fail_bits
 );
@@ -53,7 +52,8 @@ module keymatch_bist_collect #(
   // A way still shows the done flag of its previous run for a few cycles after
   // the start, so its done flag counts only after it has been seen low.
   // The way flags are cleared one edge after the start, and finish waits for
-  // that.
+  // that. running falls on the edge on which bist_done rises, so the beat
+  // taken on that edge is still squashed and the next one is served.
   assign finish = running & !start_seen & (&started) & (&done_capture);
 
   always_ff @(posedge clk) begin
@@ -92,18 +92,14 @@ module keymatch_bist_collect #(
   end
 
   // REGISTER VIEW
-  // Register reads run in result order, so the view that they read changes
-  // when the start's own result passes the combiner, 13 cycles after the
-  // window opened. No way can finish a run within that time.
+  // Reads from the window mask this view themselves. Reads accepted ahead of
+  // the start form their results after it, so the view and the fail bits
+  // clear only when the start's own result passes the combiner. No way can
+  // finish a run within that time.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      status_running <= 1'b0;
-      status_done <= 1'b0;
-    end else if (start_result) begin
-      status_running <= 1'b1;
+    if (!rst_sync_n || start_result) begin
       status_done <= 1'b0;
     end else if (finish) begin
-      status_running <= 1'b0;
       status_done <= 1'b1;
     end
   end

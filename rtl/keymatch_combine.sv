@@ -184,13 +184,16 @@ module keymatch_combine #(
   // RESULT-OUT REGISTER
   // The fields load zero while no result is present, so the port never shows
   // stale data beside a low res_valid. The reset clears them too, because a
-  // result in flight would otherwise load its fields on the edge that drops
-  // res_valid.
+  // result in flight would otherwise load its fields on the first edge of the
+  // reset.
   logic result_present;
 
   assign result_present = rst_sync_n & combined_valid;
 
-  always_ff @(posedge clk) begin
+  // res_valid is cleared asynchronously, so it falls with rst_n, while the
+  // fields follow on the next edge. The flop has no scan twin and stays off
+  // the chains.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       res_valid <= 1'b0;
     end else begin

@@ -67,9 +67,18 @@ module keymatch_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ready_capture <= 1'b0;
-      key_ready <= 1'b0;
     end else begin
       ready_capture <= &way_ready;
+    end
+  end
+
+  // The flag is cleared asynchronously, so it falls with rst_n and no beat meets the acceptance
+  // rule while the logic behind the port is in reset. The flop has no scan twin and stays off
+  // the chains.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      key_ready <= 1'b0;
+    end else begin
       key_ready <= key_ready | ready_capture;
     end
   end

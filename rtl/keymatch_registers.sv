@@ -17,7 +17,7 @@ module keymatch_registers #(
   output logic [31:0]          read_data,
 
   input  logic                 key_ready,
-  input  logic                 bist_running,
+  input  logic                 bist_window,   // the read was accepted in the BIST window
   input  logic                 bist_done,
   input  logic                 bist_fail,
   input  logic [FAIL_BITS-1:0] fail_bits
@@ -87,13 +87,22 @@ module keymatch_registers #(
     end
   end
 
-  // READ MUX
-  assign fail_word = 96'(fail_bits);
+  // BIST VIEW
+  // A read reports BIST as it stood when it was accepted. The end of a run is
+  // loaded when the ways finish, which is before the results of the last reads
+  // from the window are formed, so their own window flag hides it.
+  logic view_done;
+  logic view_fail;
 
+  assign view_done = bist_done & !bist_window;
+  assign view_fail = bist_fail & !bist_window;
+  assign fail_word = bist_window ? '0 : 96'(fail_bits);
+
+  // READ MUX
   always_comb begin
     case (address)
       ADDR_CONTROL: read_data = {31'd0, count_enable};
-      ADDR_STATUS: read_data = {24'd0, 4'(WAYS), bist_fail, bist_done, bist_running, key_ready};
+      ADDR_STATUS: read_data = {24'd0, 4'(WAYS), view_fail, view_done, bist_window, key_ready};
       ADDR_LOOKUPS: read_data = lookups;
       ADDR_HITS: read_data = hits;
       ADDR_UPDATES: read_data = updates;

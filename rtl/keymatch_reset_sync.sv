@@ -7,8 +7,8 @@ module keymatch_reset_sync (
 
   logic first_stage_n;
 
-  // The only asynchronous-reset flops of the design: assertion passes straight
-  // through, release waits two edges.
+  // Assertion passes straight through, release waits two edges. These flops,
+  // key_ready and res_valid are the design's only asynchronous-clear flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage_n <= 1'b0;
