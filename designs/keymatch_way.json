@@ -59,7 +59,7 @@
       "+test=registers +seed=7",
       "+test=reset +seed=8",
       "+test=reset_random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=bist_fault +seed=12 +ram_stuck=way[1].u_part.u_fingerprint +ram_stuck_bit=40",
+      "+test=bist_fault +seed=12 +ram_stuck=way[1].u_part,u_fingerprint +ram_stuck_bit=40",
       "+test=bist_fault +seed=13 +ram_stuck=g_stage[2].u_segment.g_bank[1] +ram_stuck_bit=97 +ram_stuck_value=1 +ram_stuck_row=77"
     ]
   },
