@@ -54,3 +54,15 @@ checks: way_check top_check
 # CONTINUOUS INTEGRATION
 ci: function place early checks
 .PHONY: ci
+
+# PICTURES
+# The committed pictures in doc/ are made here from the final layouts.
+PICTURES = $(BUILD)/pictures
+
+doc/layout_way.png: $(WAY_DIR)/final.def flow/common/picture.tcl
+	@mkdir -p $(PICTURES)
+	PICTURE_RESOLUTION=0.25 $(call picture,flow/common/picture.tcl,$<,$(PICTURES)/layout_way.png)
+	cp $(PICTURES)/layout_way.png $@
+
+pictures: doc/layout_way.png
+.PHONY: pictures

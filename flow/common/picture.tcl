@@ -9,7 +9,9 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 read_def $::env(DEF)
 
 # Power straps hide the cells at this scale, so they are left out.
-save_image -resolution 0.08 \
+set resolution 0.08
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PNG)

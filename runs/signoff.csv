@@ -1,0 +1,22 @@
+name,figure,value
+keymatch_way,bench_bist_cycles,5391
+keymatch_way,bench_hit_pct,72
+keymatch_way,bench_idle_end_ns,5583.36
+keymatch_way,bench_idle_start_ns,4175.36
+keymatch_way,bench_latency_cycles,15
+keymatch_way,bench_load_end_ns,4151.68
+keymatch_way,bench_load_start_ns,951.68
+keymatch_way,bench_slots_per_update,0.821
+keymatch_way,bench_throughput_pct,100
+keymatch_way,cell_area_um2,2239.63
+keymatch_way,core_area_um2,22614.7
+keymatch_way,die_area_um2,23275.8
+keymatch_way,excepted_endpoints,0
+keymatch_way,exceptions,4
+keymatch_way,hold_slack_ns,0.007553
+keymatch_way,period_ns,0.64
+keymatch_way,power_mw,80.9486
+keymatch_way,setup_slack_ns,0.024425
+keymatch_way,synth_cells,9613
+keymatch_way,timed_endpoints,23576
+keymatch_way,wire_length_um,113789
