@@ -58,7 +58,28 @@ area over the core, as utilization. Each record holds the report lines, the diag
      - --
      - 25,830 cells
      - `top_first_placement.rst`_
+   * - 5
+     - keymatch
+     - detailed placement
+     - +16.1
+     - 0
+     - +34.8
+     - --
+     - --
+     - 75.7%
+     - `top_first_placement.rst`_
+   * - 6
+     - keymatch_way
+     - sign-off
+     - +24.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 63.1%
+     - `way_signoff.rst`_
 
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
+.. _way_signoff.rst: way_signoff.rst

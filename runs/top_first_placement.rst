@@ -30,3 +30,24 @@ Diagnosis, path by path:
 The router's own repair options (spend area on failing paths, close the reachable ends) took the
 trial route's TNS from -13,508 to -1,772 ps at the same WNS, so they are now in the flow's
 settings hook. The RTL changes for the first three paths follow in the next top-level run.
+
+Second placement
+----------------
+
+With the retimed top (key mask behind the key-in register, eight CRC partial sums, key broadcast
+on edge 4), the narrowed partition's abstract and the scan port constraints, one path was left:
+
+::
+
+    way[3].u_part/mt_ready -> u_ingress.ready_capture   -102.4 ps (the only failing endpoint)
+
+It is the first path above. A return register for the ways' ready levels, outside the ingress's
+placement band so that the placer can put it halfway, fixed it:
+
+=================  ===========  ===========  ============
+Figure             First run    Retimed top  Ready return
+=================  ===========  ===========  ============
+setup WNS (ps)     -143.6       -102.4       +16.1
+setup TNS (ps)     -12,829      -102.4       0
+hold WNS (ps)      +27          +27.8        +34.8
+=================  ===========  ===========  ============
