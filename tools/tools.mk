@@ -69,3 +69,10 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# OWN CHECKS
+# $(call simulate_cells,FILELIST,TOP,SEED,LOG)
+# Runs that hold kit cells start from X on the cells' own models, with their specify blocks off.
+define simulate_cells
+	$(SIMULATOR) -nospecify -f $1 --top $2 --seed $3 > $4 2>&1
+endef
