@@ -1,6 +1,10 @@
 include = "signoff/keymatch_way.limits.toml"
 design = "designs/keymatch_way.json"
 
+# The power window is the workload's load window unless a run names another (-D window=idle).
+[vars]
+window = "load"
+
 [files]
 synth = "build/synth/keymatch_way.v"
 def = "build/keymatch_way/final.def"
@@ -58,5 +62,5 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 # The workload's run is named by its plusargs, seed included.
 [power]
 workload = "test=workload,seed=1"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"

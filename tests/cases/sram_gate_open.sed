@@ -1,0 +1,1 @@
+/u_clock\.u_sram_gate\./s/\.ENA([^)]*)/.ENA(1'b1)/
