@@ -3,3 +3,10 @@
 
 # Repair spends area on a failing path, and closes the ends that can meet where others cannot.
 set_opt_config -area_per_period 20 -close_reachable 1
+
+# Cures of nets that switching neighbours may disturb are left out where a stage sets NOISE_REPAIR
+# to 0. No sign-off limit asks for them, and at the top they strung 7,459 small buffers along the
+# broadcast nets over the partitions, which then missed setup by 147 ps.
+if {[info exists ::env(NOISE_REPAIR)] && !$::env(NOISE_REPAIR)} {
+  set_signoff_parts -noise_cures 0
+}

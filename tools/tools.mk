@@ -42,15 +42,16 @@ EQUIVALENCE_LIBS ?= $(foreach vt,R L,$(foreach group,AO_$(vt)VT_SS_nldm_211120.l
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQUIVALENCE_THREADS ?= 4
 
-# $(call prove_equal,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES)
-# The checker refuses inputs in its working folder and paths through links, so it runs in the real
-# folder with the reference and netlist one folder below.
-define prove_equal
-	@mkdir -p $4/in
-	cp $2 $4/in/netlist.v
-	gatesyn ref --top $1 $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(foreach box,$5,--blackbox $(box)) \
-	  -o $4/in/reference.v $3
+# The top's reset synchronizer drives the asynchronous clears of key_ready and res_valid. Every flop
+# of the kit stores the complement of its output, and with free registers the checker's control rule
+# finds no partner for such a flop ahead of a clear. The top is therefore proved with the rule off,
+# and its clocks and clears are not searched for pulses. An empty value gives the rule's own verdict.
+EQUIVALENCE_RULES_keymatch ?= "control_rule: off"
+
+# $(call equivalence_job,TOP,FOLDER)
+define equivalence_job
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -63,8 +64,42 @@ define prove_equal
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "budget_wall_s: 1800" > $4/job.yaml
+	  $(EQUIVALENCE_RULES_$1) \
+	  "threads: $(EQUIVALENCE_THREADS)" \
+	  "budget_wall_s: 1800" > $2/job.yaml
+endef
+
+# $(call prove_equal,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES)
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real
+# folder with the reference and netlist one folder below.
+define prove_equal
+	@mkdir -p $4/in
+	cp $2 $4/in/netlist.v
+	gatesyn ref --top $1 $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(foreach box,$5,--blackbox $(box)) \
+	  -o $4/in/reference.v $3
+	$(call equivalence_job,$1,$4)
 	cd $$(realpath $4) && $(EQUIVALENCE) --config job.yaml
+endef
+
+# Takes the outputs in $OUTPUTS off the header of module $TOP and declares them as wires.
+DROP_OUTPUTS = perl -0777 -pe 'for $$port (split " ", $$ENV{OUTPUTS}) { \
+  s/^(module\s+\Q$$ENV{TOP}\E\s*\()(.*?)\)\s*;/$$1 . join(",", grep { !m{^\s*\Q$$port\E\s*$$} } split(m{,}, $$2)) . ");"/mse; \
+  s/^(\s*)output(\s[^;]*?\b\Q$$port\E\s*;)/$$1wire$$2/m or die "no output $$port in $$ENV{TOP}\n" }'
+
+# $(call prove_final_equal,TOP,NETLIST,SOURCES,FOLDER,BLACKBOXES,SCAN_OUTPUTS)
+# The scan outputs are tied low in the RTL and driven by the chains in the netlist. They come off the
+# reference and off a copy of the netlist, where they stay as plain wires. Fill, tap and decap
+# instances have no pins and are dropped by the checker, which counts them in its verdict.
+define prove_final_equal
+	@rm -rf $4/in $4/eqcheck_report.json $4/eqcheck.log && mkdir -p $4/in
+	TOP=$1 OUTPUTS="$6" $(DROP_OUTPUTS) $2 > $4/in/netlist.v
+	gatesyn ref --top $1 --threads $(EQUIVALENCE_THREADS) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	  $(foreach box,$5,--blackbox $(box)) $(foreach port,$6,--remove-port $(port)) \
+	  --findings $4/in/findings.txt -o $4/in/reference.v $3 > $4/reference.log 2>&1 \
+	  || (tail -20 $4/reference.log; exit 1)
+	$(call equivalence_job,$1,$4)
+	cd $$(realpath $4) && { $(STAMP) eqcheck.time $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -h "Verdict" eqcheck.log; cat eqcheck.time; exit $$status; }
 endef
 
 comma := ,
