@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/top.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include flow/equivalence.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
