@@ -1,6 +1,6 @@
 # STAGE SLACK AGAINST THE PENDING LIST
 # Arguments: LEVEL SUMMARY... Each summary is a stage report of the flow. Negative setup or hold
-# slack fails unless signoff/pending lists LEVEL:flow_slack.
+# slack fails unless signoff/pending lists LEVEL_flow_slack.
 set level [lindex $argv 0]
 set summaries [lrange $argv 1 end]
 if {[llength $summaries] == 0} {
@@ -12,7 +12,7 @@ set listed 0
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
   while {[gets $file line] >= 0} {
-    if {[lindex [split [string trim $line]] 0] eq "$level:flow_slack"} { set listed 1 }
+    if {[lindex [split [string trim $line]] 0] eq "${level}_flow_slack"} { set listed 1 }
   }
   close $file
 }
@@ -38,7 +38,7 @@ foreach summary $summaries {
     }
     set value [dict get $figures $key]
     if {$value < 0 && !$listed} {
-      puts "FAIL  $summary $key $value, not listed as $level:flow_slack"
+      puts "FAIL  $summary $key $value, not listed as ${level}_flow_slack"
       incr failures
     } else {
       puts "pass  $summary $key $value"
