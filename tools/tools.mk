@@ -6,6 +6,7 @@ SYNTHESIS = gatesyn $(TOOLS_DIR)synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 export LAYOUT_SETTINGS = $(abspath $(TOOLS_DIR)layout_settings.tcl)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+TIMER = sta -no_splash -exit
 SIMULATOR = poppy sim
 EQUIVALENCE = eqcheck
 STAMP = /usr/bin/time -f "%e s %M KB" -o
