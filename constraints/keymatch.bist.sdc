@@ -39,11 +39,11 @@ set_input_delay {*}$outside -max 290 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # SCAN PORTS
-# Scan data carries nothing in this mode. Its wires to the south edge still get a bound of one
-# period, with no time taken outside.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# Scan data carries nothing in this mode. Its wires to the south edge still get a bound, with the
+# same share of the period outside as in shift (20%).
+set_input_delay {*}$outside -max 128 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 128 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET

@@ -5,7 +5,7 @@ TOP_SCRIPTS = $(FLOW_DIR)/top
 
 # TOP SETTINGS
 define top_settings
-$1: THREADS = 4
+$1: THREADS = 8
 $1: export DESIGN = keymatch
 $1: export SDC = $(TOP_SDC)
 $1: export REPORTS = $(TOP_DIR)/reports
@@ -25,7 +25,9 @@ $1: export TAP_CELL = TAPCELL_ASAP7_75t_R
 $1: export TAP_DISTANCE = 25
 $1: export MESH_WIDTH = 1.6
 $1: export MESH_PITCH = 10.0
-$1: export MESH_OFFSET = 2.0
+# M8 straps keep 1 um clear of the partitions' edges, where their via stacks took the pins'
+# access and broke V7 spacing. Of the offsets that do so, this one gives the least drop.
+$1: export MESH_OFFSET = 10.5
 $1: export PARTITION_STRAP_WIDTH = 0.544
 $1: export PARTITION_STRAP_PITCH = 5.4
 $1: export BUMP_PITCH = 40
@@ -94,3 +96,95 @@ top_check: export CHAIN_LIMIT = 800
 top_check: $(TOP_DIR)/6_detail.def
 	DEF=$(or $(TOP_CHECK_DEF),$<) $(VIEWER) scripts/check_top_floorplan.tcl
 .PHONY: top_check
+
+# CLOCK TREE AND ROUTING SETTINGS
+# From the tree on, every stage times the slow and the fast corner together, each with the
+# partition's view of that corner.
+define top_routing_settings
+$1: export CORNERS = SS FF
+$1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+$1: export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+$1: export DELAY_BUFFER = BUFx4_ASAP7_75t_L
+$1: export LATE_CLOCK_GATES = u_hash.u_sum_gate.*
+# Clock trunks keep to M6 and M7. On M4 to M7 their routes strayed further from the tree's
+# estimate, and the port registers came out 31 ps from the mean.
+$1: export MIN_CLOCK_LAYER = M6
+$1: export SETUP_MARGIN = 10
+$1: export HOLD_MARGIN = 5
+$1: export ROUTED_SETUP_MARGIN = 10
+$1: export ROUTED_HOLD_MARGIN = 10
+$1: export ROUTED_REPAIR_ROUNDS = 3
+$1: export NOISE_REPAIR = 0
+endef
+$(eval $(call top_routing_settings,$(TOP_DIR)/7_cts.odb))
+$(eval $(call top_routing_settings,$(TOP_DIR)/8_1_global_route.odb))
+$(eval $(call top_routing_settings,$(TOP_DIR)/8_2_detail_route.odb))
+$(eval $(call top_routing_settings,$(TOP_DIR)/final.odb))
+
+# The final stage reports the typical corner too, where the clock slew is judged.
+$(TOP_DIR)/final.odb: export CORNERS = SS TT FF
+$(TOP_DIR)/final.odb: export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+  DECAPx10_ASAP7_75t_$(vt))
+
+# CLOCK TREE AND ROUTING STAGES
+TOP_CORNERS_TCL = $(TOP_SCRIPTS)/corners.tcl $(FLOW_DIR)/common/report.tcl
+TOP_ALL_VIEWS = $(WAY_ABSTRACT)/keymatch_way.lef $(foreach corner,$(WAY_CORNERS),$(WAY_ABSTRACT)/keymatch_way_$(corner).lib)
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb $(TOP_SCRIPTS)/7_cts.tcl $(TOP_CORNERS_TCL) $(TOP_ALL_VIEWS)
+	$(call layout_stage,$(TOP_SCRIPTS)/7_cts.tcl,$<,$@,$(TOP_DIR)/logs/7_cts.log)
+
+$(TOP_DIR)/8_1_global_route.odb: $(TOP_DIR)/7_cts.odb $(TOP_SCRIPTS)/8_1_global_route.tcl $(TOP_CORNERS_TCL)
+	$(call layout_stage,$(TOP_SCRIPTS)/8_1_global_route.tcl,$<,$@,$(TOP_DIR)/logs/8_1_global_route.log)
+
+$(TOP_DIR)/8_2_detail_route.odb: $(TOP_DIR)/8_1_global_route.odb $(TOP_SCRIPTS)/8_2_detail_route.tcl $(TOP_CORNERS_TCL)
+	$(call layout_stage,$(TOP_SCRIPTS)/8_2_detail_route.tcl,$<,$@,$(TOP_DIR)/logs/8_2_detail_route.log)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/8_2_detail_route.odb $(TOP_SCRIPTS)/9_final.tcl $(TOP_CORNERS_TCL)
+	$(call layout_stage,$(TOP_SCRIPTS)/9_final.tcl,$<,$@,$(TOP_DIR)/logs/9_final.log)
+
+# The DEF, netlist and SPEF are written with the database, so steps that read them depend on it.
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/routed_picture.tcl
+	$(call picture,$(TOP_SCRIPTS)/routed_picture.tcl,$(TOP_DIR)/final.def,$@)
+
+# GDS
+# KLayout puts the kit's cell layouts and the partition's own GDS under the final DEF.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/gds.py $(WAY_DIR)/final.gds $(WAY_ABSTRACT)/keymatch_way.lef
+	STAGE_INPUT=$(TOP_DIR)/final.def STAGE_OUTPUT=$@ PARTITION_GDS=$(WAY_DIR)/final.gds \
+	  $(STAMP) $(TOP_DIR)/logs/gds.log.time $(PYTHON_EXE) $(TOP_SCRIPTS)/gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
+	@cat $(TOP_DIR)/logs/gds.log.time
+
+top_cts: $(TOP_DIR)/7_cts.odb
+top_global_route: $(TOP_DIR)/8_1_global_route.odb
+top_detail_route: $(TOP_DIR)/8_2_detail_route.odb
+top_final: $(TOP_DIR)/final.png
+top_gds: $(TOP_DIR)/final.gds
+top_route: top_final top_gds
+.PHONY: top_cts top_global_route top_detail_route top_final top_gds top_route
+
+# FLAT TIMING
+# Both levels from their routed netlists and extracted parasitics, in a session for each mode and
+# corner. FLAT_PERIOD sets a shorter clock, to see the check fail. The stand-alone timer runs it,
+# since the router's timer finds no partition instance for read_spef -path.
+FLAT_DIR = $(TOP_DIR)/flat
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= SS FF
+
+flat_timing: export DESIGN = keymatch
+flat_timing: export PARTITION = keymatch_way
+flat_timing: export TOP_NETLIST = $(TOP_DIR)/final.v
+flat_timing: export TOP_SPEF = $(TOP_DIR)/final.spef
+flat_timing: export PARTITION_NETLIST = $(WAY_DIR)/final.v
+flat_timing: export PARTITION_SPEF = $(WAY_DIR)/final.spef
+flat_timing: export REPORTS = $(FLAT_DIR)
+flat_timing: export FLAT_PERIOD ?=
+flat_timing: $(TOP_DIR)/final.odb $(WAY_DIR)/final.odb scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.txt
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(STAMP) $(FLAT_DIR)/flat_$${mode}_$${corner}.time \
+	    $(TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  cat $(FLAT_DIR)/flat_$${mode}_$${corner}.txt 2>/dev/null || tail -5 $(FLAT_DIR)/flat_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+.PHONY: flat_timing
