@@ -18,6 +18,7 @@ help:
 	@echo "make early         constraint and tap checks on the placed databases"
 	@echo "make checks        floorplan, scan, slack and router checks of the flow"
 	@echo "make model         model checks of the update protocol"
+	@echo "make signoff       every level from a clean build, sign-off and the own checks"
 .PHONY: help
 
 # FUNCTION
@@ -32,7 +33,7 @@ function_top:
 .PHONY: function function_way function_top
 
 # LAYOUT
-place: way_route top_place
+place: way_route top_route
 .PHONY: place
 
 # EARLY CHECKS
@@ -49,11 +50,13 @@ checks: way_check top_check
 	tclsh scripts/check_stage_slack.tcl keymatch_way $(WAY_DIR)/reports/6_detail.summary.txt \
 	  $(WAY_DIR)/reports/9_final.summary.txt
 	tclsh scripts/check_router_drc.tcl keymatch_way $(WAY_DIR)/reports/9_final_drc.rpt
-	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/6_detail.summary.txt
+	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/6_detail.summary.txt \
+	  $(TOP_DIR)/reports/9_final.summary.txt
+	tclsh scripts/check_router_drc.tcl keymatch $(TOP_DIR)/reports/9_final_drc.rpt
 .PHONY: checks
 
 # CONTINUOUS INTEGRATION
-ci: function place early checks
+ci: function place early checks final_equivalence
 .PHONY: ci
 
 # PICTURES
@@ -67,3 +70,28 @@ doc/layout_way.png: $(WAY_DIR)/final.def flow/common/picture.tcl
 
 pictures: doc/layout_way.png
 .PHONY: pictures
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command at both levels (the partition
+# first, since the top's levels check reads its run), the project's own checks, flat timing and
+# final-netlist equivalence. Run with -k to see every failure.
+signoff_way: way_route
+	signoff run signoff/keymatch_way.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/keymatch_way
+signoff_top: top_route signoff_way
+	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/keymatch
+signoff: signoff_way signoff_top own_checks flat_timing final_equivalence
+.PHONY: signoff signoff_way signoff_top
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level for integration.
+HANDOFF = $(BUILD)/handoff
+
+handoff: way_route top_route
+	@mkdir -p $(HANDOFF)/keymatch_way $(HANDOFF)/keymatch
+	cp $(WAY_DIR)/final.gds $(WAY_DIR)/final.v $(WAY_DIR)/final.spef $(HANDOFF)/keymatch_way/
+	cp $(WAY_ABSTRACT)/keymatch_way.lef $(WAY_ABSTRACT)/keymatch_way_*.lib $(HANDOFF)/keymatch_way/
+	cp constraints/keymatch_way.*.sdc $(HANDOFF)/keymatch_way/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/keymatch/
+	cp constraints/keymatch.*.sdc $(HANDOFF)/keymatch/
+	@ls -l $(HANDOFF)/*
+.PHONY: handoff
