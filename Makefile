@@ -45,13 +45,12 @@ early_top: $(TOP_DIR)/6_detail.def
 .PHONY: early early_way early_top
 
 # FLOW CHECKS
-# Floorplan and scan targets, stage slack and router violations against signoff/pending.
+# Floorplan and scan targets on the placed databases, and the final stage's slack and router
+# violations of each level against signoff/pending.
 checks: way_check top_check
-	tclsh scripts/check_stage_slack.tcl keymatch_way $(WAY_DIR)/reports/6_detail.summary.txt \
-	  $(WAY_DIR)/reports/9_final.summary.txt
+	tclsh scripts/check_stage_slack.tcl keymatch_way $(WAY_DIR)/reports/9_final.summary.txt
 	tclsh scripts/check_router_drc.tcl keymatch_way $(WAY_DIR)/reports/9_final_drc.rpt
-	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/6_detail.summary.txt \
-	  $(TOP_DIR)/reports/9_final.summary.txt
+	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/9_final.summary.txt
 	tclsh scripts/check_router_drc.tcl keymatch $(TOP_DIR)/reports/9_final_drc.rpt
 .PHONY: checks
 

@@ -1,6 +1,10 @@
 include = "signoff/keymatch.limits.toml"
 design = "designs/keymatch.json"
 
+# The power window is the workload's load window unless a run names another (-D window=idle).
+[vars]
+window = "load"
+
 [files]
 synth = "build/synth/keymatch.v"
 def = "build/keymatch/final.def"
@@ -101,8 +105,8 @@ reason = "the test modes keep the functional reset path through u_reset_sync, wi
 # included.
 [power]
 workload = "test=workload,seed=1"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 sources.VDD = [
   ["M9", 15.5, 16.37], ["M9", 15.5, 24.37], ["M9", 25.5, 16.37], ["M9", 25.5, 24.37],
   ["M9", 15.5, 56.37], ["M9", 15.5, 64.37], ["M9", 25.5, 56.37], ["M9", 25.5, 64.37],

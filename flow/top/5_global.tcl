@@ -103,7 +103,7 @@ set chains $::env(TOP_CHAINS)
 
 file mkdir $::env(REPORTS)
 set record [open $::env(REPORTS)/scan_chains.txt w]
-puts $record "# chain length scan_in scan_out"
+puts $record "# chain length scan_in scan_out inverted"
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains)}]
@@ -149,7 +149,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $tail connect $previous
 
-  puts $record [format "%d %d scan_in\[%d\] scan_out\[%d\]" $chain $length $bit $bit]
+  # Each SDFH stores its input inverted, so a chain of odd length inverts.
+  puts $record [format "%d %d scan_in\[%d\] scan_out\[%d\] %s" $chain $length $bit $bit \
+    [expr {$length % 2 ? "yes" : "no"}]]
   foreach inst $order {
     puts $record "  [$inst getName]"
   }
