@@ -1,44 +1,71 @@
 # Key-match subsystem
 
 `keymatch` looks up one key per cycle from an 800 Gb/s ingress pipe in a set-associative table
-and returns a hit flag, a 12-bit entry index and the key's tag, 15 cycles later. It runs at
-1.5625 GHz (640 ps) on ASAP7. Eight hardened way partitions (`keymatch_way`), each with nine
-SRAM macros, sit under one top that holds the hasher, the broadcast, the combiner, the
-configuration controller and the BIST collector. Updates, register access and BIST arrive as
-configuration packets on the key bus.
+of 4,096 entries and returns a hit flag, a 12-bit entry index and the key's tag, 15 cycles
+later. It runs at 1.5625 GHz (640 ps) on ASAP7. Eight hardened way partitions
+(`keymatch_way`), each with nine SRAM macros, sit in two rows under one top that holds the
+hasher, the broadcast, the combiner, the configuration controller and the BIST collector in a
+spine between them. Updates, register access and BIST arrive as configuration packets on the
+key bus and are answered on the result bus.
 
-![Placed top level](doc/layout.png)
+![Routed partition keymatch_way](doc/layout_way.png)
 
 ## Status
 
-LAYOUT_STATUS
+The partition `keymatch_way` is signed off: the sign-off command's whole run on its routed
+layout gives SIGNOFF PASS (layout of commit 8f24253, figures in `runs/signoff.csv`). The top
+level `keymatch` is routed and passes sign-off's timing, clock, electrical, placement, grid,
+routing, DRC and LVS checks, and its function checks in CI, but it is **not signed off**: its
+static IR drop is 3.7% on VDD and 4.0% on VSS against its 2% share, and its whole sign-off run
+has not been made. The open items, with their figures, are listed in `signoff/pending`. The
+top's figures below come from the sign-off run of commit 70c5e1f's layout. Figures marked as
+estimates rest on the macros' typical-only timing view or on an activity estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-TARGET_TABLE
+| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +6.7 ps, hold +6.7 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
+| Uncertainty | 20 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
+| Key input / result output delay | 290 / 255 ps | constrained and met | sign-off `sdc`, `slack` |
+| Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
+| Throughput | one lookup per cycle, less one slot per update | 100% with updates to the ways in turn; updates confined to one way cost two slots (listed limit of the single-port fingerprint bank) | bench `workload`, `same_way` |
+| SLVT share | at most 32% of cells | 0.0% | `make slvt_share` |
+| Idle standard-cell power | at most 15% of full load | 2.8% (estimate, partition activity counted for all eight) | `make idle_power` |
+| SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
+| BIST of 72 macros | under 10,000 cycles | 5,391 | bench, `FIGURE bist_cycles` |
+| Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
+| Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
+| Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 3.7% VDD, 4.0% VSS (open) | sign-off `ir` |
+| Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
+| Sign-off | SIGNOFF PASS per level | partition PASS; top open | `signoff run` |
 
 ## Using the repository
 
-Required tools: the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS
-signs a level off), OpenROAD, Verilator, KLayout, and the synthesis, layout, simulation and
-equivalence tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+Required tools: the sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS
+signs a level off), OpenROAD and OpenSTA, Verilator, KLayout with its Python module, and the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+with the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-The test command is `make ci` (called by `.ci/run`). It runs the sign-off command's function
-checks on both levels, synthesis and placement of both levels at full size, the constraint and
-tap checks on the placed databases, and the floorplan and scan target checks.
+The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing |
-| `make way_place`, `make top_place` | synthesis through detailed placement of a level |
-| `make way_abstract` | the partition's LEF and Liberty views |
+| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), the partition to routed GDS and views, the top through placement, constraint and tap checks on the placed databases, floorplan, scan, slack and router checks |
+| `make way_route`, `make top_route` | a level from synthesis to routed GDS |
+| `make final_equivalence` | final netlists with scan against the RTL |
+| `make own_checks` | scan shift, four-state reset, SLVT share, idle power, SRAM path slack |
+| `make flat_timing` | both levels timed flat with extracted parasitics |
+| `make signoff` | every level from a clean build to GDS, the sign-off command and the own checks |
 | `make model` | model checks of the update protocol (installs rumur) |
+| `make pictures` | the layout pictures in doc/ |
+
+Build results go to `build/`, which may be a link to a cache folder.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification's structure, budgets, floorplan and clocking
-- [doc/interface.rst](doc/interface.rst): ports, registers, packets and ordering rules
-- [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [doc/model_check.rst](doc/model_check.rst): the model checks of the update protocol
-- [runs/](runs/): the run table and the records of deciding runs
+- [doc/plan.rst](doc/plan.rst): pipeline, partition micro-architecture, clocking, budgets, floorplans
+- [doc/interface.rst](doc/interface.rst): ports, registers, packets, ordering rules, BIST and reset
+- [doc/test.rst](doc/test.rst): BIST and scan for the chip test team
+- [doc/design_review.rst](doc/design_review.rst): review findings and their fixes and tests
+- [doc/model_check.rst](doc/model_check.rst): model checks of the update protocol
+- [runs/](runs/README.rst): the run table and the records of deciding runs
