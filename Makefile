@@ -67,7 +67,13 @@ doc/layout_way.png: $(WAY_DIR)/final.def flow/common/picture.tcl
 	PICTURE_RESOLUTION=0.25 $(call picture,flow/common/picture.tcl,$<,$(PICTURES)/layout_way.png)
 	cp $(PICTURES)/layout_way.png $@
 
-pictures: doc/layout_way.png
+doc/layout_top.png: $(TOP_DIR)/final.def flow/top/routed_picture.tcl
+	@mkdir -p $(PICTURES)
+	PICTURE_WIDTH=1200 PARTITION_LEF=$(WAY_ABSTRACT)/keymatch_way.lef \
+	  $(call picture,flow/top/routed_picture.tcl,$<,$(PICTURES)/layout_top.png)
+	cp $(PICTURES)/layout_top.png $@
+
+pictures: doc/layout_way.png doc/layout_top.png
 .PHONY: pictures
 
 # SIGN-OFF

@@ -8,7 +8,9 @@ read_def $::env(DEF)
 
 # Signal wires on M4 to M7 show the spine's routing. Supplies, fill and the lower layers would hide
 # it at this scale.
-save_image -width 4000 \
+set width 4000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} \

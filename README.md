@@ -8,7 +8,10 @@ hasher, the broadcast, the combiner, the configuration controller and the BIST c
 spine between them. Updates, register access and BIST arrive as configuration packets on the
 key bus and are answered on the result bus.
 
-![Routed partition keymatch_way](doc/layout_way.png)
+![Routed top level: eight partitions (abstracts) around the spine](doc/layout_top.png)
+
+The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictures are drawn by
+`make pictures` from the final layouts.
 
 ## Status
 
