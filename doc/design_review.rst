@@ -54,22 +54,22 @@ First review
      - serious
      - The enable register loads the wake signal, the arriving beat, every stage valid, the
        pending entries, clear and BIST activity and the way's reset.
-     - bench runs ``isolated`` and ``reset_random``; four-state reset simulation (not built
-       yet)
+     - bench runs ``isolated`` and ``reset_random``; ``make reset_xcheck``
    * - R5
      - The root gate's enable register sat ahead of the clock tree, clocked 150 ps before the
        other port registers, and failed the port skew limit by about 120 ps.
      - serious
      - The enable register sits on an ungated branch of the tree, balanced with the port
        registers, and still has about half the period to reach the gate.
-     - partition sign-off, checks ``clocks`` and ``slack`` (not run yet)
+     - partition sign-off, checks ``clocks`` (port skew 13.0 ps against 32) and ``slack``
    * - R6
      - A 50 um spine carried about 1,300 long nets west of the midpoint and was 89% full
        before local wiring.
      - serious
      - Partitions sit flush with the die edges, which widens the spine to 76 um and about 2,600
        tracks on M4 and M6.
-     - top-level global route and its congestion map (not run yet)
+     - top-level global route with no overflow, detailed route with no violation, sign-off
+       ``routing``
    * - R7
      - BIST started in mid-traffic took the macros while earlier lookups still had segment
        reads to do, and a pending insert survived BIST, so the bypass showed an entry in an
@@ -92,7 +92,8 @@ First review
      - minor
      - The BIST term enters at the first gate of each path, away from the late read data, and
        both paths are named in the SRAM slack check.
-     - SRAM slack script at SS in func and bist (not built yet)
+     - ``make sram_slack`` at SS in func and bist (worst 26.9 ps; the two paths 33.9 and
+       39.1 ps)
    * - R10
      - Eight segment macros and four channels filled 189.76 um of a 190 um outline, leaving no
        core margin or halo.
@@ -105,7 +106,7 @@ First review
      - minor
      - The project has its own behavioural model of each macro, named as its model in the
        sign-off configuration.
-     - every bench run; four-state reset simulation (not built yet)
+     - every bench run; ``make reset_xcheck`` (four-state reset run)
 
 Second review
 -------------
@@ -135,7 +136,8 @@ Second review
      - The macros' clock passes a gate that is closed while ``scan_en`` is high, so their
        contents survive shifting. Scan patterns for the comparators write known words, then
        read and capture.
-     - gate-level scan shift simulation (not built yet)
+     - ``make scan_shift``: a gate-level shift through every chain that fails on any macro
+       clock edge or changed word (fails with the gate forced open)
 
 Review of the revised plan
 --------------------------
