@@ -78,8 +78,19 @@ area over the core, as utilization. Each record holds the report lines, the diag
      - 0
      - 63.1%
      - `way_signoff.rst`_
+   * - 7
+     - keymatch
+     - sign-off (layout, timing, decks; logic)
+     - +6.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 31,436 cells
+     - `top_signoff.rst`_
 
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _way_signoff.rst: way_signoff.rst
+.. _top_signoff.rst: top_signoff.rst
