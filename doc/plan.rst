@@ -258,12 +258,22 @@ joins them with M7 straps over each partition, from an M8 and M9 mesh of 1.6 um 
 3% static-drop limit is shared as 1% inside a partition and 2% at the top, because their drops
 add.
 
+Top clocking
+------------
+
+``clk`` enters at the middle of the south edge and runs up the channel between the centre
+partitions to the spine. The top's tree is balanced to the partitions' clock insertion as their
+timing views give it, so that the paths between the top's broadcast and return registers and the
+partitions' port registers keep their 60/40 split. After routing, the top's registers see
+469 ps of insertion at SS with 64 ps of skew, and its port registers lie within 15 ps of their
+mean (the limit is 32 ps). The partitions' own trees give 211 ps at SS.
+
 Size
 ----
 
 The first synthesis gave about 9,600 cells per partition and 12,600 at the top (the way
-black-boxed), against the architecture's estimates of 28,000 and 32,000. As placed, a partition
-holds about 14,300 instances and the top 27,500 (taps included), so eight ways give about
-142,000 cells in all, well short of the 256,000 the requirements expect. The table's capacity and
-the throughput do not depend on the cell count, and no logic is added to reach a size. Fewer ways
-would only move the total further from 256,000, so ``WAYS`` stays at 8, the top of its range.
+black-boxed), against the architecture's estimates of 28,000 and 32,000. As placed and routed, a
+partition holds 13,872 cells and the top 31,436, so eight ways give about 142,000 cells in all,
+well short of the 256,000 the requirements expect. The table's capacity and the throughput do
+not depend on the cell count, and no logic is added to reach a size. Fewer ways would only move
+the total further from 256,000, so ``WAYS`` stays at 8, the top of its range.
