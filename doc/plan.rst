@@ -277,3 +277,12 @@ partition holds 13,872 cells and the top 31,436, so eight ways give about 142,00
 well short of the 256,000 the requirements expect. The table's capacity and the throughput do
 not depend on the cell count, and no logic is added to reach a size. Fewer ways would only move
 the total further from 256,000, so ``WAYS`` stays at 8, the top of its range.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7f6e40. Both levels then had 100% line and branch coverage, the
+partition passed its whole sign-off run and the top all of its function and logic checks. From
+here on an RTL change needs a reason from a report, a review or a failing test. The outlines that
+62% partition utilization gives are the partition's die of 175.93 x 132.30 um (23,276 um2) and
+the top's die of 737.10 x 340.74 um (251,159 um2), derived above.

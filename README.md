@@ -15,7 +15,7 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 ## Status
 
-The partition `keymatch_way` is signed off: the sign-off command's whole run on its routed
+The RTL is frozen at commit f7f6e40. The partition `keymatch_way` is signed off: the sign-off command's whole run on its routed
 layout gives SIGNOFF PASS (layout of commit 8f24253, figures in `runs/signoff.csv`). The top
 level `keymatch` is routed and passes sign-off's timing, clock, electrical, placement, grid,
 routing, DRC and LVS checks, and its function checks in CI, but it is **not signed off**: its
