@@ -32,12 +32,14 @@ estimates rest on the macros' typical-only timing view or on an activity estimat
 | Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
 | Throughput | one lookup per cycle, less one slot per update | 100% with updates to the ways in turn; updates confined to one way cost two slots (listed limit of the single-port fingerprint bank) | bench `workload`, `same_way` |
 | SLVT share | at most 32% of cells | 0.0% | `make slvt_share` |
-| Idle standard-cell power | at most 15% of full load | 2.8% (estimate, partition activity counted for all eight) | `make idle_power` |
+| Idle standard-cell power | at most 15% of full load | 2.9% (estimate: way 0's activity counted for all eight) | `make idle_power` |
 | SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
 | BIST of 72 macros | under 10,000 cycles | 5,391 | bench, `FIGURE bist_cycles` |
 | Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
+| Flat timing across both levels | closes with extracted parasitics | func setup +6.3 ps (SS), hold +7.1 ps (FF); bist setup +7.4 ps | `make flat_timing` |
+| Scan shift through every chain | chains shift, macros untouched | 54 chains, 0 mismatches, 0 macro clock edges | `make scan_shift` |
 | Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 3.7% VDD, 4.0% VSS (open) | sign-off `ir` |
 | Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
 | Sign-off | SIGNOFF PASS per level | partition PASS; top open | `signoff run` |
