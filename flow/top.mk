@@ -23,13 +23,15 @@ $1: export SPINE_HEIGHT = 76
 $1: export SPINE_MARGIN = 1.0
 $1: export TAP_CELL = TAPCELL_ASAP7_75t_R
 $1: export TAP_DISTANCE = 25
-$1: export MESH_WIDTH = 1.6
+$1: export MESH_WIDTH = 2.0
 $1: export MESH_PITCH = 10.0
 # M8 straps keep 1 um clear of the partitions' edges, where their via stacks took the pins'
 # access and broke V7 spacing. Of the offsets that do so, this one gives the least drop.
 $1: export MESH_OFFSET = 10.5
 $1: export PARTITION_STRAP_WIDTH = 0.544
-$1: export PARTITION_STRAP_PITCH = 5.4
+$1: export PARTITION_STRAP_PITCH = 1.35
+$1: export PARTITION_MESH_WIDTH = 0.98
+$1: export PARTITION_MESH_PITCH = 3.0
 $1: export BUMP_PITCH = 40
 $1: export BUMP_SIZE = 16
 $1: export IO_PLACER_H = M4 M6
@@ -105,6 +107,7 @@ $1: export CORNERS = SS FF
 $1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 $1: export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+$1: export CLOCK_SKEW = 20
 $1: export DELAY_BUFFER = BUFx4_ASAP7_75t_L
 $1: export LATE_CLOCK_GATES = u_hash.u_sum_gate.*
 # Clock trunks keep to M6 and M7. On M4 to M7 their routes strayed further from the tree's

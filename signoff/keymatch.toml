@@ -99,10 +99,9 @@ reason = "the test modes keep the functional reset path through u_reset_sync, wi
 # POWER
 # The supplies come in through bumps of 16 um on a 40 um grid for each rail, the rails staggered by
 # half a pitch (build/keymatch/reports/bumps.txt). A pad lands on the two M9 straps of its rail
-# beneath it, and each strap is fed at two points 8 um apart under the pad. The flow's own drop
-# analysis reads within 0.2 points of a feed every 4 um along the pad, and a single point per
-# strap overstates the drop by 0.5 points. The workload's run is named by its plusargs, seed
-# included.
+# beneath it, and each strap is fed at two points 8 um apart under the pad. On the same grid and
+# load, a feed every 2 um along the pad reads 0.1 points less on each rail, and a single point per
+# strap 0.2 points more. The workload's run is named by its plusargs, seed included.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "${window}_start_ns"

@@ -26,13 +26,27 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Each partition brings its supply on M6 straps. M7 segments over it join
-# them to the M8 mesh.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION) -halo 0
-add_pdn_stripe -grid partitions -layer M7 -width $::env(PARTITION_STRAP_WIDTH) \
-  -pitch $::env(PARTITION_STRAP_PITCH) -offset 1.0
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
+# Each partition brings its supply on M6 straps. Dense M7 straps over it join
+# them to M8 straps of its own, about three times as close as the mesh's,
+# which they replace over the partition. Sign-off's drop analysis feeds a
+# partition at the middle of its pins, and with M7 at 5.4 um under the
+# mesh's M8 it read 3.7% on VDD and 4.0% on VSS. The grids keep their M8
+# 1 um inside the partitions, away from the pins and the spine.
+set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(PARTITION)] getHeight]]
+set mesh_pitch $::env(PARTITION_MESH_PITCH)
+set mesh_width $::env(PARTITION_MESH_WIDTH)
+set mesh_pairs [expr {int(floor(($partition_height - 2.0 - $mesh_pitch / 2 - $mesh_width) / $mesh_pitch)) + 1}]
+foreach orient [lsort -unique [lmap entry [partitions] {[lindex $entry 1] getOrient}]] {
+  set grid partitions_$orient
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $::env(PARTITION) -orient $orient -halo 0
+  add_pdn_stripe -grid $grid -layer M7 -width $::env(PARTITION_STRAP_WIDTH) \
+    -pitch $::env(PARTITION_STRAP_PITCH) -offset 1.0
+  add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch \
+    -offset [expr {1.0 + $mesh_width / 2}] -number_of_straps $mesh_pairs
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
 
 pdngen
 

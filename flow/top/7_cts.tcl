@@ -22,7 +22,9 @@ foreach entry [partitions] {
 }
 
 # REGISTER TREE
-clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS)
+# The tree is held to CLOCK_SKEW. Left free, it spent skew on the result registers, and routing
+# took them 35 ps from the mean, past the limit at port registers.
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -max_skew $::env(CLOCK_SKEW)
 set_propagated_clock [all_clocks]
 
 # USEFUL SKEW
