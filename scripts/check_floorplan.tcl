@@ -154,7 +154,7 @@ if {[llength $blocks]} {
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through the scan inputs to its scan_out port. Repair may
-# have put buffers or inverter pairs into the scan nets, so the trace follows them.
+# have put buffers or inverters (clock inverters too) into the scan nets, so the trace follows them.
 proc scan_loads {net depth} {
   set found {}
   if {$depth > 20} { return $found }
@@ -164,7 +164,7 @@ proc scan_loads {net depth} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [concat $found [scan_loads [$out getNet] [expr {$depth + 1}]]]

@@ -116,7 +116,8 @@ verdict keep-outs [expr {$intruders == 0}] "$intruders cells over a partition"
 
 # SCAN CHAINS
 # The top's own chains run from its last scan_in ports through its scan flops to the matching
-# scan_out ports. Buffers and inverter pairs on the way are followed.
+# scan_out ports. Buffers and inverters (clock inverters too, which repair may place) on the way
+# are followed.
 proc scan_loads {net depth} {
   set found {}
   if {$depth > 20} { return $found }
@@ -126,7 +127,7 @@ proc scan_loads {net depth} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [concat $found [scan_loads [$out getNet] [expr {$depth + 1}]]]
