@@ -49,3 +49,39 @@ mesh and the partitions' pins. That was not measured layer by layer. Denser M7 o
 partitions, wider M8/M9 straps and more feed points per bump are the next changes to judge; each
 needs the top's deck run again (33 minutes), which was not done in this session. The whole top
 run was therefore not made, and ``runs/signoff.csv`` has no row for the top.
+
+Grid change for IR drop
+-----------------------
+
+The drop was worst inside ways 1 and 7, which sign-off feeds only at their M6 pins. Three grid
+changes were made together in ``flow/top/2_pdn.tcl`` and its settings:
+
+* M7 straps over the partitions at a 1.35 um pitch instead of 5.4 um;
+* partition-local M8 straps of 0.98 um at a 3.0 um pitch, joined to M9, in place of the mesh's M8
+  over the partitions;
+* a mesh strap width of 2.0 um instead of 1.6 um.
+
+The register tree was also held to 20 ps of skew, because a free tree left the result registers
+35 ps from the mean after routing. The layout, timing and deck groups and a separate ir run then
+gave:
+
+::
+
+    PASS  slack   72 of 72   worst setup +5.4 ps (SS), worst hold +4.4 ps (FF)
+    PASS  clocks             port skew 11.2 / 16.4 / 18.3 ps at SS / TT / FF
+    PASS  drc, lvs, routing, grid, power (693.8 mW)
+    PASS  ir                 1.52% VDD, 1.69% VSS
+
+================  ===========  ===========
+Figure            5.4 um M7    1.35 um M7
+================  ===========  ===========
+IR drop VDD       3.69%        1.52%
+IR drop VSS       4.04%        1.69%
+setup slack (ps)  +6.7         +5.4
+hold slack (ps)   +6.7         +4.4
+================  ===========  ===========
+
+Still unchecked or thin: the final incremental global route leaves 162 gcell edges over the
+router's derated capacity in the spine (172 tracks, none short of physical tracks; detailed
+routing has no violation), and the flat timing's hold at FF is +1.8 ps. A single whole top run
+with ``--record`` was not made.

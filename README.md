@@ -17,16 +17,16 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 The RTL is frozen at commit f7f6e40. The partition `keymatch_way` is signed off: the sign-off command's whole run on its routed
 layout gives SIGNOFF PASS (layout of commit 8f24253, figures in `runs/signoff.csv`). The top
-level `keymatch` is routed and passes sign-off's timing, clock, electrical, placement, grid,
-routing, DRC and LVS checks, and its function checks in CI, but it is **not signed off**: its
-static IR drop is 3.7% on VDD and 4.0% on VSS against its 2% share, and its whole sign-off run
-has not been made. The open items, with their figures, are listed in `signoff/pending`. The
-top's figures below come from the sign-off run of commit 70c5e1f's layout. Figures marked as
+level `keymatch` is routed, and every sign-off check has passed on it in separate runs: the
+layout, timing and deck groups and the ir check on the current grid, the function and logic
+groups on the layout before the grid change, and coverage and mutants in CI. It is **not signed off**, because
+no single whole run has been made, so `runs/signoff.csv` has no top row; that is the one item in
+`signoff/pending`. The top's figures below come from those runs. Figures marked as
 estimates rest on the macros' typical-only timing view or on an activity estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +6.7 ps, hold +6.7 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
+| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +5.4 ps, hold +4.4 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
 | Uncertainty | 20 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
 | Key input / result output delay | 290 / 255 ps | constrained and met | sign-off `sdc`, `slack` |
 | Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
@@ -38,11 +38,11 @@ estimates rest on the macros' typical-only timing view or on an activity estimat
 | Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
-| Flat timing across both levels | closes with extracted parasitics | func setup +6.3 ps (SS), hold +7.1 ps (FF); bist setup +7.4 ps | `make flat_timing` |
+| Flat timing across both levels | closes with extracted parasitics | func setup +6.6 ps (SS), hold +1.8 ps (FF); bist setup +6.6 ps | `make flat_timing` |
 | Scan shift through every chain | chains shift, macros untouched | 54 chains, 0 mismatches, 0 macro clock edges | `make scan_shift` |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 3.7% VDD, 4.0% VSS (open) | sign-off `ir` |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 1.52% VDD, 1.69% VSS | sign-off `ir` |
 | Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
-| Sign-off | SIGNOFF PASS per level | partition PASS; top open | `signoff run` |
+| Sign-off | SIGNOFF PASS per level | partition PASS; top: every check passed in separate runs, no whole run yet | `signoff run` |
 
 ## Using the repository
 
