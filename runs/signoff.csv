@@ -1,4 +1,26 @@
 name,figure,value
+keymatch,bench_bist_cycles,5391
+keymatch,bench_hit_pct,72
+keymatch,bench_idle_end_ns,5583.36
+keymatch,bench_idle_start_ns,4175.36
+keymatch,bench_latency_cycles,15
+keymatch,bench_load_end_ns,4151.68
+keymatch,bench_load_start_ns,951.68
+keymatch,bench_slots_per_update,0.821
+keymatch,bench_throughput_pct,100
+keymatch,cell_area_um2,4530.87
+keymatch,core_area_um2,54530.7
+keymatch,die_area_um2,251159
+keymatch,excepted_endpoints,12
+keymatch,exceptions,10
+keymatch,hold_slack_ns,0.004404
+keymatch,max_delays_ns,0.64
+keymatch,period_ns,0.64
+keymatch,power_mw,693.766
+keymatch,setup_slack_ns,0.005422
+keymatch,synth_cells,12788
+keymatch,timed_endpoints,40068
+keymatch,wire_length_um,948691
 keymatch_way,bench_bist_cycles,5391
 keymatch_way,bench_hit_pct,72
 keymatch_way,bench_idle_end_ns,5583.36
