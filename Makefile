@@ -78,13 +78,18 @@ pictures: doc/layout_way.png doc/layout_top.png
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at both levels (the partition
-# first, since the top's levels check reads its run), the project's own checks, flat timing and
-# final-netlist equivalence. Run with -k to see every failure.
+# first, since the top's levels check reads its run), the project's own checks, flat timing (on the
+# two runs' netlists and parasitics) and final-netlist equivalence. Run with -k to see every
+# failure; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff_way: way_route
-	signoff run signoff/keymatch_way.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/keymatch_way
+	signoff run signoff/keymatch_way.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch_way
 signoff_top: top_route signoff_way
-	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/keymatch
+	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch
 signoff: signoff_way signoff_top own_checks flat_timing final_equivalence
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flat_timing: | signoff_top
+endif
 .PHONY: signoff signoff_way signoff_top
 
 # HAND-OFF VIEWS

@@ -168,25 +168,32 @@ top_route: top_final top_gds
 .PHONY: top_cts top_global_route top_detail_route top_final top_gds top_route
 
 # FLAT TIMING
-# Both levels from their routed netlists and extracted parasitics, in a session for each mode and
-# corner. FLAT_PERIOD sets a shorter clock, to see the check fail. The stand-alone timer runs it,
-# since the router's timer finds no partition instance for read_spef -path.
+# Both levels from the netlists and parasitics of their whole sign-off runs (layout/final.v and
+# parasitics/CORNER.spef under each run's folder), in a session for each mode and corner, so that
+# flat timing reads the same extraction as sign-off. Without those runs the check fails.
+# FLAT_PERIOD sets a shorter clock, to see the check fail. The stand-alone timer runs it, since the
+# router's timer finds no partition instance for read_spef -path.
 FLAT_DIR = $(TOP_DIR)/flat
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= SS FF
+FLAT_TOP_RUN = $(BUILD)/signoff/keymatch
+FLAT_WAY_RUN = $(BUILD)/signoff/keymatch_way
 
 flat_timing: export DESIGN = keymatch
 flat_timing: export PARTITION = keymatch_way
-flat_timing: export TOP_NETLIST = $(TOP_DIR)/final.v
-flat_timing: export TOP_SPEF = $(TOP_DIR)/final.spef
-flat_timing: export PARTITION_NETLIST = $(WAY_DIR)/final.v
-flat_timing: export PARTITION_SPEF = $(WAY_DIR)/final.spef
+flat_timing: export TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
+flat_timing: export PARTITION_NETLIST = $(FLAT_WAY_RUN)/layout/final.v
 flat_timing: export REPORTS = $(FLAT_DIR)
 flat_timing: export FLAT_PERIOD ?=
-flat_timing: $(TOP_DIR)/final.odb $(WAY_DIR)/final.odb scripts/flat_timing.tcl
+flat_timing: scripts/flat_timing.tcl
+	@for file in $(FLAT_TOP_RUN)/layout/final.v $(FLAT_WAY_RUN)/layout/final.v \
+	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_RUN)/parasitics/$(corner).spef $(FLAT_WAY_RUN)/parasitics/$(corner).spef); do \
+	  [ -s $$file ] || { echo "flat timing: no $$file; run the sign-off of both levels first"; exit 1; }; \
+	done
 	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.txt
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner $(STAMP) $(FLAT_DIR)/flat_$${mode}_$${corner}.time \
+	  MODE=$$mode CORNER=$$corner TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
+	    PARTITION_SPEF=$(FLAT_WAY_RUN)/parasitics/$$corner.spef $(STAMP) $(FLAT_DIR)/flat_$${mode}_$${corner}.time \
 	    $(TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  cat $(FLAT_DIR)/flat_$${mode}_$${corner}.txt 2>/dev/null || tail -5 $(FLAT_DIR)/flat_$${mode}_$${corner}.log; \
 	done; done; exit $$status
