@@ -309,7 +309,8 @@ Reset
 -----
 
 There is one reset. ``rst_n`` is asserted asynchronously and must stay low for at least 4
-rising edges of ``clk``, with the clock running. Its release is synchronized inside.
+rising edges of ``clk``, with the clock running. Its release passes a two-flop synchronizer
+inside.
 
 ``key_ready`` and ``res_valid`` are low from the fall of ``rst_n``, without waiting for a clock
 edge, so no beat is accepted while the reset is asserted. The other result fields are cleared on
@@ -317,9 +318,12 @@ the next rising edge. Beats in flight when the reset falls give no result. The r
 the pending entries, the registers (to their reset values), ``bist_done`` and ``bist_fail``,
 and stops a BIST run. It does not clear the macros itself; instead, after its release every way
 writes zero to all 256 metadata words of its fingerprint bank. ``key_ready`` rises once every
-way has finished this clear, at most 300 cycles after ``rst_n`` rises. The first beat accepted
-is the one presented in the first cycle in which ``key_ready`` is high; any beat presented
-before is dropped without a result.
+way has finished this clear, on exactly the 262nd rising edge after the first edge that samples
+``rst_n`` high, and so within 300 cycles. A release inside the setup and hold window of an edge
+may be sampled by that edge or by the next one, so ``key_ready`` can then rise one edge later
+than a release well ahead of that edge would give. The first beat accepted is the one presented
+in the first cycle in which ``key_ready`` is high; any beat presented before is dropped without
+a result.
 
 Cases where requests meet
 -------------------------

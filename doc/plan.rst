@@ -63,7 +63,8 @@ the port paths carry only a few gates after their 290 ps input delay.
 Way partition
 -------------
 
-Each way holds 256 buckets of two slots in nine macros, all addressed by the bucket.
+Each way holds 256 buckets of two slots in nine macros, all addressed by the bucket itself, so
+bucket ``b`` is word ``b`` of every macro.
 
 =================  =====  =======================================================================
 Macro              Count  Content

@@ -74,5 +74,20 @@ The reset synchronizer's two flops and the ``key_ready`` and ``res_valid`` regis
 asynchronous clear and no scan twin, so they stay off the chains. ``rst_n`` must be held high during shift and capture.
 
 The scan insertion and stitching are done by the layout flow after the floorplan and after a
-first global placement. A gate-level simulation that shifts through every chain is not written
-yet, and no ATPG patterns have been generated.
+first global placement. ``make scan_shift`` shifts a pattern through every chain of each level's
+final netlist in the simulator, and fails on a mismatch, on a macro clock edge during shift or on
+a changed macro word. No ATPG patterns have been generated.
+
+Testbench checks
+----------------
+
+Two checks of the testbench tie its runs to facts that a result alone does not show.
+
+* After every reset, ``key_ready`` must rise on exactly the edge that ``interface.rst`` gives
+  under Reset. The testbench releases ``rst_n`` a quarter period ahead of an edge, well clear of
+  its setup window, so the extra edge that a release inside that window may cost never applies.
+* A BIST fault run that confines the stuck bit to one row of a segment bank (``+ram_stuck_row``)
+  ends with a check of the address map in the plan. Entries in the eight buckets one address bit
+  away from the faulty row, stored in the faulty bank's slot with the stuck bit at its healthy
+  level, must all hit. An inverted or swapped address bit of the segment banks moves one of them
+  onto the faulty word, and its lookup misses.
