@@ -81,7 +81,79 @@ setup slack (ps)  +6.7         +5.4
 hold slack (ps)   +6.7         +4.4
 ================  ===========  ===========
 
-Still unchecked or thin: the final incremental global route leaves 162 gcell edges over the
-router's derated capacity in the spine (172 tracks, none short of physical tracks; detailed
-routing has no violation), and the flat timing's hold at FF is +1.8 ps. A single whole top run
-with ``--record`` was not made.
+Still unchecked or thin at that point: the final incremental global route leaves 162 gcell edges
+over the router's derated capacity at the key bus entry on the west edge (172 tracks, none short
+of physical tracks; detailed routing has no violation), and the flat timing's hold at FF was
++1.8 ps.
+
+Whole sign-off run
+------------------
+
+The grid change moved the placement, and repair then put a clock inverter (CKINVDCx16) on one of
+the top's scan nets. The chain trace in ``scripts/check_top_floorplan.tcl`` followed only BUF,
+INV and HB cells and reported chain 53 unended, with 3,860 of 4,404 scan flops found. It now
+follows CKINV cells as well and finds all six chains (longest 734 flops). ``make scan_shift``
+shifts all 54 chains of the final netlist with no mismatch.
+
+The whole run on the same layout, with ``--record``, gave (commit a252a19)::
+
+    PASS  slack        72 of 72   (top timed with the partition's Liberty views)
+    PASS  ir           2 of 2     static, VDD and VSS at the 576 bump points
+    PASS  mutants      2 of 2     survivor 18: u_reset_sync.first_stage_n is never reset
+    PASS  drc          3 of 3     the deck ran on 518 of the die's 2590 windows
+    PASS  levels       1 of 1
+    SIGNOFF PASS keymatch: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first such run failed only its record check, because the pending row for the missing record
+no longer covered a failure; the row was removed and the run repeated. Its figures are in
+``runs/signoff.csv`` (setup +5.4 ps, hold +4.4 ps, 693.8 mW at the workload).
+
+Flat timing now reads the two runs' own netlists and parasitics (``layout/final.v`` and
+``parasitics/CORNER.spef`` under each run's folder) rather than the flow's extraction:
+
+=====  ======  ===============  ==============
+Mode   Corner  Setup WNS (ps)   Hold WNS (ps)
+=====  ======  ===============  ==============
+func   SS      +5.4             +24.9
+func   FF      +160.2           +2.4
+bist   SS      +5.4             +24.9
+bist   FF      +160.1           +2.3
+shift  SS      +544.9           +42.7
+shift  FF      +588.2           +17.7
+=====  ======  ===============  ==============
+
+The worst hold paths are the key bus inputs into the ingress registers, which the top's own
+timing also reports as its worst (+4.4 ps).
+
+Mutant survivors
+----------------
+
+The whole runs left six survivors of the sign-off draw, all within the bars:
+
+======  =======  ==========================================================  =====================
+Level   Draw     Survivor                                                    Now
+======  =======  ==========================================================  =====================
+way     all      9: ``u_clock.wake`` stuck at 1                              survives
+way     all      22: stage 0 ``bank_address[5]`` inverted                    caught (bist_fault 13)
+way     all      27: stage 1 bank enable term ``insert_in & slot_in`` at 1   survives
+way     control  98: fingerprint bank enable terms stuck at 1                survives
+way     control  100: root clock enable stuck at 1                           survives
+top     all      18: ``u_reset_sync.first_stage_n`` never reset              caught (registers 7)
+======  =======  ==========================================================  =====================
+
+Two bench checks were added (doc/test.rst, Testbench checks). The specification now gives the
+exact edge on which ``key_ready`` rises after a reset, and the bench checks it on every reset, so
+a synchronizer that releases one edge early fails. The row-confined BIST fault run ends with
+entries in the eight buckets one address bit away from the faulty row, so a permuted segment
+bank address moves one of them onto the faulty word and its lookup misses. With them, a
+function run at each level (design, bench, coverage, mutants, then gatesim) gave way 28 of 30
+and 18 of 20, top 30 of 30 and 20 of 20, with 100% line and branch coverage at both levels.
+
+The four that survive change only activity: an extra read whose data no later stage uses, address
+pins that move while a bank is disabled, or a clock gate held open. No output differs, so a bench that watches the ports cannot see them. A
+monitor bound into the macro models caught 27, 98 and 100, but sign-off's design check refuses a
+bench that reaches inside the design, so it was not kept. They stay listed here and in the
+README. The idle power figure of ``make idle_power`` would show a root gate held open, but it
+runs on the design, not on mutants.
+
+Not checked: the deck covers a fifth of the die's windows per draw.

@@ -15,14 +15,12 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 ## Status
 
-The RTL is frozen at commit f7f6e40. The partition `keymatch_way` is signed off: the sign-off command's whole run on its routed
-layout gives SIGNOFF PASS (layout of commit 8f24253, figures in `runs/signoff.csv`). The top
-level `keymatch` is routed, and every sign-off check has passed on it in separate runs: the
-layout, timing and deck groups and the ir check on the current grid, the function and logic
-groups on the layout before the grid change, and coverage and mutants in CI. It is **not signed off**, because
-no single whole run has been made, so `runs/signoff.csv` has no top row; that is the one item in
-`signoff/pending`. The top's figures below come from those runs. Figures marked as
-estimates rest on the macros' typical-only timing view or on an activity estimate.
+The RTL is frozen at commit f7f6e40. Both levels are signed off: the sign-off command's whole
+run gives SIGNOFF PASS on the routed partition `keymatch_way` (layout of commit 8f24253) and on
+the routed top `keymatch` with eight copies of it (layout of commit aa7af8f, run at commit
+a252a19). The figures of both runs are in `runs/signoff.csv`, and `signoff/pending` is empty.
+The own checks and flat timing below were run on the same layouts. Figures marked as estimates
+rest on the macros' typical-only timing view or on an activity estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,17 +30,32 @@ estimates rest on the macros' typical-only timing view or on an activity estimat
 | Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
 | Throughput | one lookup per cycle, less one slot per update | 100% with updates to the ways in turn; updates confined to one way cost two slots (listed limit of the single-port fingerprint bank) | bench `workload`, `same_way` |
 | SLVT share | at most 32% of cells | 0.0% | `make slvt_share` |
-| Idle standard-cell power | at most 15% of full load | 2.9% (estimate: way 0's activity counted for all eight) | `make idle_power` |
+| Idle standard-cell power | at most 15% of full load | 3.1% (estimate: way 0's activity counted for all eight) | `make idle_power` |
 | SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
 | BIST of 72 macros | under 10,000 cycles | 5,391 | bench, `FIGURE bist_cycles` |
 | Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
-| Flat timing across both levels | closes with extracted parasitics | func setup +6.6 ps (SS), hold +1.8 ps (FF); bist setup +6.6 ps | `make flat_timing` |
+| Flat timing across both levels | closes with extracted parasitics | func setup +5.4 ps (SS), hold +2.4 ps (FF); bist +5.4 / +2.3 ps; shift hold +17.7 ps; on the sign-off runs' parasitics | `make flat_timing` |
 | Scan shift through every chain | chains shift, macros untouched | 54 chains, 0 mismatches, 0 macro clock edges | `make scan_shift` |
 | Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 1.52% VDD, 1.69% VSS | sign-off `ir` |
 | Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
-| Sign-off | SIGNOFF PASS per level | partition PASS; top: every check passed in separate runs, no whole run yet | `signoff run` |
+| Sign-off | SIGNOFF PASS per level | partition PASS, top PASS (whole runs) | `signoff run` |
+
+## Open items and limits
+
+- Updates confined to one way under full lookup load cost two slots each, a limit of the
+  single-port fingerprint bank (review finding V2 in doc/design_review.rst).
+- The project's own final-netlist equivalence proof of the top runs with the checker's control
+  rule off, because the rule cannot pair the inverted-storage flops that feed asynchronous clears
+  (tools/tools.mk). Sign-off's own `equiv` check passes on the top without that setting.
+- No ATPG patterns have been generated; doc/test.rst gives the scan set-up and the patterns the
+  key comparators need.
+- The top's last incremental global route leaves 162 gcell edges over the router's derated
+  capacity at the key bus entry on the west edge (none short of physical tracks). Detailed
+  routing is clean there and sign-off's deck passes.
+- Four mutants of the sign-off draw survive in the partition (each changes only activity, such as
+  an extra macro read or a clock gate held open, and no output); runs/top_signoff.rst lists them.
 
 ## Using the repository
 
@@ -55,12 +68,12 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), the partition to routed GDS and views, the top through placement, constraint and tap checks on the placed databases, floorplan, scan, slack and router checks |
+| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), both levels to routed GDS (the partition with its views), constraint and tap checks on the placed databases, floorplan, scan, slack and router checks, final-netlist equivalence |
 | `make way_route`, `make top_route` | a level from synthesis to routed GDS |
 | `make final_equivalence` | final netlists with scan against the RTL |
 | `make own_checks` | scan shift, four-state reset, SLVT share, idle power, SRAM path slack |
 | `make flat_timing` | both levels timed flat with extracted parasitics |
-| `make signoff` | every level from a clean build to GDS, the sign-off command and the own checks |
+| `make signoff` | every level from a clean build to GDS, the sign-off command, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
 
