@@ -96,12 +96,13 @@ endif
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level for integration.
 HANDOFF = $(BUILD)/handoff
 
-handoff: way_route top_route
+handoff: way_route top_route top_abstract
 	@mkdir -p $(HANDOFF)/keymatch_way $(HANDOFF)/keymatch
 	cp $(WAY_DIR)/final.gds $(WAY_DIR)/final.v $(WAY_DIR)/final.spef $(HANDOFF)/keymatch_way/
 	cp $(WAY_ABSTRACT)/keymatch_way.lef $(WAY_ABSTRACT)/keymatch_way_*.lib $(HANDOFF)/keymatch_way/
 	cp constraints/keymatch_way.*.sdc $(HANDOFF)/keymatch_way/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/keymatch/
+	cp $(TOP_ABSTRACT)/keymatch.lef $(TOP_ABSTRACT)/keymatch_*.lib $(HANDOFF)/keymatch/
 	cp constraints/keymatch.*.sdc $(HANDOFF)/keymatch/
 	@ls -l $(HANDOFF)/*
 .PHONY: handoff

@@ -167,6 +167,30 @@ top_gds: $(TOP_DIR)/final.gds
 top_route: top_final top_gds
 .PHONY: top_cts top_global_route top_detail_route top_final top_gds top_route
 
+# ABSTRACT
+# The top's views for the chip, written as the partition's are: a session per corner, from
+# constraints without the port drivers, each reading the partition's view of its corner.
+TOP_ABSTRACT = $(TOP_DIR)/abstract
+
+$(TOP_ABSTRACT)/keymatch.views.sdc: $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+define top_view
+$(TOP_ABSTRACT)/keymatch_$1.lib: $(TOP_DIR)/final.odb $(TOP_ABSTRACT)/keymatch.views.sdc $(TOP_SCRIPTS)/abstract.tcl \
+    $(TOP_CORNERS_TCL) $(TOP_ALL_VIEWS)
+	$$(call layout_stage,$(TOP_SCRIPTS)/abstract.tcl,$(TOP_DIR)/final.odb,$$@,$(TOP_DIR)/logs/abstract_$1.log)
+$(TOP_ABSTRACT)/keymatch_$1.lib: export CORNER = $1
+$(TOP_ABSTRACT)/keymatch_$1.lib: export CORNERS = $1
+$(TOP_ABSTRACT)/keymatch_$1.lib: export STAGE_SPEF = $(TOP_DIR)/final.spef
+$(TOP_ABSTRACT)/keymatch_$1.lib: export SDC = $(TOP_ABSTRACT)/keymatch.views.sdc
+endef
+$(foreach corner,$(WAY_CORNERS),$(eval $(call top_view,$(corner))))
+$(TOP_ABSTRACT)/keymatch.lef: $(TOP_ABSTRACT)/keymatch_SS.lib
+
+top_abstract: $(TOP_ABSTRACT)/keymatch.lef $(foreach corner,$(WAY_CORNERS),$(TOP_ABSTRACT)/keymatch_$(corner).lib)
+.PHONY: top_abstract
+
 # FLAT TIMING
 # Both levels from the netlists and parasitics of their whole sign-off runs (layout/final.v and
 # parasitics/CORNER.spef under each run's folder), in a session for each mode and corner, so that
