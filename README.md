@@ -76,6 +76,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make signoff` | every level from a clean build to GDS, the sign-off command, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
+| `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and constraints of both levels in `build/handoff` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -84,6 +85,7 @@ Build results go to `build/`, which may be a link to a cache folder.
 - [doc/plan.rst](doc/plan.rst): pipeline, partition micro-architecture, clocking, budgets, floorplans
 - [doc/interface.rst](doc/interface.rst): ports, registers, packets, ordering rules, BIST and reset
 - [doc/test.rst](doc/test.rst): BIST and scan for the chip test team
+- [doc/integration.rst](doc/integration.rst): hand-off views, outline, pins, power, clock and port timing
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes and tests
 - [doc/model_check.rst](doc/model_check.rst): model checks of the update protocol
 - [runs/](runs/README.rst): the run table and the records of deciding runs
