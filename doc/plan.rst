@@ -253,11 +253,14 @@ partition's abstract at every run.
   result registers at the east end next to the result pins. The hasher is left to the placer,
   which puts it between the ingress and the broadcast.
 
-The partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins on M6. The top
-joins them with M7 straps over each partition, from an M8 and M9 mesh of 1.6 um straps at a
-10 um pitch. Bumps of each rail stand 40 um apart, staggered by 20 um between the rails. The
+The partitions have M1 and M2 rails with M5 and M6 straps, and their supply pins on M6. The
+spine has M1 and M2 rails and M5 straps. Over each partition, M7 straps of 0.544 um at a 1.35 um
+pitch join its M6 pins to M8 straps of 0.98 um at a 3 um pitch, and these join an M9 mesh of
+2.0 um straps at a 10 um pitch that covers the die. Elsewhere the mesh has M8 straps of the same
+size as its M9. Bumps of each rail stand 40 um apart, staggered by 20 um between the rails. The
 3% static-drop limit is shared as 1% inside a partition and 2% at the top, because their drops
-add.
+add. A partition fed only through M7 at 5.4 um read 3.7% at the top, and this grid reads 1.52%
+on VDD and 1.69% on VSS.
 
 Top clocking
 ------------
@@ -265,9 +268,10 @@ Top clocking
 ``clk`` enters at the middle of the south edge and runs up the channel between the centre
 partitions to the spine. The top's tree is balanced to the partitions' clock insertion as their
 timing views give it, so that the paths between the top's broadcast and return registers and the
-partitions' port registers keep their 60/40 split. After routing, the top's registers see
-469 ps of insertion at SS with 64 ps of skew, and its port registers lie within 15 ps of their
-mean (the limit is 32 ps). The partitions' own trees give 211 ps at SS.
+partitions' port registers keep their 60/40 split. The register tree is built for 20 ps of
+skew. In the top's sign-off run its registers see 480 ps of insertion at SS with 32 ps of skew,
+and its port registers lie within 18 ps of their mean (the limit is 32 ps). The partitions'
+clock pins are reached about 206 ps ahead of the top's mean, which their own trees make up.
 
 Size
 ----
