@@ -108,6 +108,16 @@ area over the core, as utilization. Each record holds the report lines, the diag
      - 0
      - 37,517 instances
      - `top_signoff.rst`_
+   * - 10
+     - keymatch
+     - whole sign-off run again, with the new testbench checks (partition run again too), SIGNOFF PASS
+     - +5.4
+     - 0
+     - +4.4
+     - 162 edges over derated capacity
+     - 0
+     - 37,517 instances
+     - `top_signoff.rst`_
 
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst

@@ -156,4 +156,10 @@ bench that reaches inside the design, so it was not kept. They stay listed here 
 README. The idle power figure of ``make idle_power`` would show a root gate held open, but it
 runs on the design, not on mutants.
 
-Not checked: the deck covers a fifth of the die's windows per draw.
+With the two checks in, both whole runs were made again at commit e1fc0b1. Both gave SIGNOFF
+PASS, with the same recorded figures, and the mutant check caught top 30 of 30 and 20 of 20 and
+way 28 of 30 and 18 of 20 (survivors 9, 27, 98 and 100).
+
+The deck covers a fifth of the die's windows in each draw. A second draw (``--only drc --seed 2``)
+also passed, with 1,397,160 markers in the 17 rules that stock blocks break too, so up to two
+fifths of the windows have been checked (the two draws may overlap). The rest were not run.

@@ -17,8 +17,8 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 The RTL is frozen at commit f7f6e40. Both levels are signed off: the sign-off command's whole
 run gives SIGNOFF PASS on the routed partition `keymatch_way` (layout of commit 8f24253) and on
-the routed top `keymatch` with eight copies of it (layout of commit aa7af8f, run at commit
-a252a19). The figures of both runs are in `runs/signoff.csv`, and `signoff/pending` is empty.
+the routed top `keymatch` with eight copies of it (layout of commit aa7af8f). Both runs were
+made at commit e1fc0b1, with the testbench's reset-timing and address-map checks in. The figures of both runs are in `runs/signoff.csv`, and `signoff/pending` is empty.
 The own checks and flat timing below were run on the same layouts. Figures marked as estimates
 rest on the macros' typical-only timing view or on an activity estimate.
 
