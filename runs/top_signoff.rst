@@ -160,6 +160,10 @@ With the two checks in, both whole runs were made again at commit e1fc0b1. Both 
 PASS, with the same recorded figures, and the mutant check caught top 30 of 30 and 20 of 20 and
 way 28 of 30 and 18 of 20 (survivors 9, 27, 98 and 100).
 
+``make ci`` on a clean clone of commit 9a98f65 (6 minutes 19 seconds) passed and rebuilt both
+levels' final DEF files byte for byte equal to the signed-off ones, so the signed-off layouts
+follow from the committed files.
+
 The deck covers a fifth of the die's windows in each draw. A second draw (``--only drc --seed 2``)
 also passed, with 1,397,160 markers in the 17 rules that stock blocks break too, so up to two
 fifths of the windows have been checked (the two draws may overlap). The rest were not run.
