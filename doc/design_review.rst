@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by readers who had only the requirements
-and the plan. Each finding below is a case that they worked through and that failed on the
+The plan was reviewed twice against the requirements, from the requirements and the plan
+alone. Each finding below is a case that was worked through step by step and that failed on the
 plan as it then stood. The table keeps the case, its severity, the fix now in the design (or
 why there is none) and the test or run that covers it. Where a covering test is not built yet,
 the entry says so.
@@ -144,7 +144,7 @@ Review of the revised plan
 
 The plan was reviewed again after the first synthesis changed it (registered partition inputs
 and a latency of 15, 10 um stage channels, the model-checked pending rule, the BIST window and
-the top floorplan). The reviewer had only the requirements, the plan and the interface.
+the top floorplan), from the requirements, the plan and the interface alone.
 
 .. list-table::
    :header-rows: 1
