@@ -164,6 +164,7 @@ way 28 of 30 and 18 of 20 (survivors 9, 27, 98 and 100).
 levels' final DEF files byte for byte equal to the signed-off ones, so the signed-off layouts
 follow from the committed files.
 
-The deck covers a fifth of the die's windows in each draw. A second draw (``--only drc --seed 2``)
-also passed, with 1,397,160 markers in the 17 rules that stock blocks break too, so up to two
-fifths of the windows have been checked (the two draws may overlap). The rest were not run.
+The deck covers a fifth of the die's windows in each draw. Two more draws (``--only drc --seed 2``
+and ``--seed 3``) also passed, with 1,397,160 and 1,359,808 markers in the 17 rules that stock
+blocks break too, so up to three fifths of the windows have been checked (the draws may
+overlap). The rest were not run.

@@ -54,6 +54,8 @@ rest on the macros' typical-only timing view or on an activity estimate.
 - The top's last incremental global route leaves 162 gcell edges over the router's derated
   capacity at the key bus entry on the west edge (none short of physical tracks). Detailed
   routing is clean there and sign-off's deck passes.
+- Sign-off's deck checks a fifth of the top's windows in each run. Three draws have passed, so
+  up to three fifths of the top has been checked, and the rest has not.
 - Four mutants of the sign-off draw survive in the partition (each changes only activity, such as
   an extra macro read or a clock gate held open, and no output); runs/top_signoff.rst lists them.
 
