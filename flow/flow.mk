@@ -149,7 +149,7 @@ $(WAY_DIR)/final.odb: $(WAY_DIR)/8_2_detail_route.odb $(FLOW_DIR)/way/9_final.tc
 	$(call layout_stage,$(FLOW_DIR)/way/9_final.tcl,$<,$@,$(WAY_DIR)/logs/9_final.log)
 
 # The DEF, netlist and SPEF are written with the database, so steps that read them depend on it.
-$(WAY_DIR)/final.def: $(WAY_DIR)/final.odb
+$(WAY_DIR)/final.def $(WAY_DIR)/final.v $(WAY_DIR)/final.spef: $(WAY_DIR)/final.odb
 $(WAY_DIR)/final.png: $(WAY_DIR)/final.odb $(FLOW_DIR)/common/picture.tcl
 	$(call picture,$(FLOW_DIR)/common/picture.tcl,$(WAY_DIR)/final.def,$@)
 

@@ -147,7 +147,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/8_2_detail_route.odb $(TOP_SCRIPTS)/9_final.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/9_final.tcl,$<,$@,$(TOP_DIR)/logs/9_final.log)
 
 # The DEF, netlist and SPEF are written with the database, so steps that read them depend on it.
-$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb $(TOP_SCRIPTS)/routed_picture.tcl
 	$(call picture,$(TOP_SCRIPTS)/routed_picture.tcl,$(TOP_DIR)/final.def,$@)
 

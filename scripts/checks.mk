@@ -9,15 +9,9 @@ WAY_SPEF ?= $(WAY_DIR)/final.spef
 WAY_SCAN_REPORT ?= $(WAY_DIR)/reports/scan_chains.txt
 TOP_SCAN_REPORT ?= $(TOP_DIR)/reports/scan_chains.txt
 
-# The top's latest netlist is its final one once routed, else one written from its latest DEF.
-TOP_LAYOUT ?= $(lastword $(wildcard $(TOP_DIR)/6_detail.def $(TOP_DIR)/final.def))
-TOP_NETLIST ?= $(or $(wildcard $(TOP_DIR)/final.v),$(CHECKS_DIR)/keymatch/netlist.v)
-WRITTEN_NETLIST = $(filter $(CHECKS_DIR)/%,$(TOP_NETLIST))
-
-$(CHECKS_DIR)/keymatch/netlist.v: $(TOP_LAYOUT) scripts/top_netlist.tcl
-	@mkdir -p $(dir $@)
-	DEF=$< PARTITION_LEF=$(WAY_ABSTRACT)/keymatch_way.lef NETLIST=$@ $(VIEWER) scripts/top_netlist.tcl \
-	  > $@.log 2>&1 || (rm -f $@; tail -20 $@.log; exit 1)
+# The checks read the final netlists, parasitics and chain reports of both levels, which the
+# final stage writes with its database.
+TOP_NETLIST ?= $(TOP_DIR)/final.v
 
 # SIMULATION
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
@@ -45,14 +39,14 @@ endef
 SHIFT_WAY = $(CHECKS_DIR)/scan_shift_way
 SHIFT_TOP = $(CHECKS_DIR)/scan_shift_top
 
-scan_shift_way:
+scan_shift_way: $(WAY_NETLIST)
 	@rm -rf $(SHIFT_WAY) && mkdir -p $(SHIFT_WAY)
 	$(call rvt_copy,$(WAY_NETLIST),$(SHIFT_WAY)/keymatch_way.v)
 	OUTPUT=$(SHIFT_WAY) TOP=keymatch_way NETLIST=$(SHIFT_WAY)/keymatch_way.v CHAINS=$(WAY_SCAN_REPORT) \
 	  tclsh scripts/scan_shift.tcl
 	$(call run_simulation,$(SHIFT_WAY),scan_shift_tb,SCAN SHIFT PASS)
 
-scan_shift_top: $(WRITTEN_NETLIST)
+scan_shift_top: $(TOP_NETLIST) $(WAY_NETLIST)
 	@rm -rf $(SHIFT_TOP) && mkdir -p $(SHIFT_TOP)
 	$(call rvt_copy,$(TOP_NETLIST),$(SHIFT_TOP)/keymatch.v)
 	$(call rvt_copy,$(WAY_NETLIST),$(SHIFT_TOP)/keymatch_way.v)
@@ -74,7 +68,7 @@ reset_xcheck_rtl:
 	printf '%s\n' $(XCHECK_SOURCES) $(MACRO_MODELS) $(CELL_MODELS) tests/reset_xcheck_tb.sv > $(XCHECK_RTL)/files.f
 	$(call run_simulation,$(XCHECK_RTL),reset_xcheck_tb,RESET XCHECK PASS)
 
-reset_xcheck_way:
+reset_xcheck_way: $(WAY_NETLIST)
 	@rm -rf $(XCHECK_WAY) && mkdir -p $(XCHECK_WAY)
 	$(call rvt_copy,$(WAY_NETLIST),$(XCHECK_WAY)/keymatch_way.v)
 	printf '%s\n' $(filter-out rtl/keymatch_way%.sv rtl/keymatch_sram_%.sv,$(XCHECK_SOURCES)) $(MACRO_MODELS) \
@@ -85,7 +79,7 @@ reset_xcheck: reset_xcheck_rtl reset_xcheck_way
 .PHONY: reset_xcheck reset_xcheck_rtl reset_xcheck_way
 
 # SLVT SHARE
-slvt_share: $(WRITTEN_NETLIST)
+slvt_share: $(TOP_NETLIST) $(WAY_NETLIST)
 	tclsh scripts/slvt_share.tcl $(TOP_NETLIST) $(WAY_NETLIST)
 .PHONY: slvt_share
 
@@ -103,7 +97,7 @@ define power_window
 	  || (tail -5 $2.log; exit 1)
 endef
 
-idle_power:
+idle_power: $(TOP_DIR)/final.odb $(WAY_DIR)/final.odb
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call power_window,$(WAY_POWER_CONFIG),$(POWER_RUNS)_way_load,load)
 	$(call power_window,$(WAY_POWER_CONFIG),$(POWER_RUNS)_way_idle,idle)
@@ -118,7 +112,7 @@ idle_power:
 SRAM_SLACK_SDC ?= constraints/keymatch_way.MODE.sdc
 SLACK_DIR = $(CHECKS_DIR)/sram_slack
 
-sram_slack:
+sram_slack: $(WAY_NETLIST) $(WAY_SPEF)
 	@mkdir -p $(SLACK_DIR)
 	@status=0; for mode in func bist; do \
 	  MODE=$$mode NETLIST=$(WAY_NETLIST) SPEF=$(WAY_SPEF) SDC=$(subst MODE,$$mode,$(SRAM_SLACK_SDC)) \
