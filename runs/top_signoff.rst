@@ -168,3 +168,14 @@ The deck covers a fifth of the die's windows in each draw. Two more draws (``--o
 and ``--seed 3``) also passed, with 1,397,160 and 1,359,808 markers in the 17 rules that stock
 blocks break too, so up to three fifths of the windows have been checked (the draws may
 overlap). The rest were not run.
+
+Clean make signoff
+------------------
+
+``make -k signoff`` on a clean clone of commit 5691043 rebuilt both levels and gave SIGNOFF PASS
+at both (partition 27 checks, top 29; the lock check is not applicable outside the project's
+workspace). Flat timing, the reset, SLVT share, idle power and SRAM slack checks, the partition's
+scan shift and both equivalence proofs passed. The top's scan shift and SLVT share did not run:
+the checks' include picked the top's netlist when make read it, before the flow had written
+``final.v``, and fell back to a netlist written from a DEF that did not exist yet. The checks now
+depend on the final netlists, parasitics and databases of both levels (commit ecfe96b).
