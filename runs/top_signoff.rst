@@ -179,3 +179,19 @@ scan shift and both equivalence proofs passed. The top's scan shift and SLVT sha
 the checks' include picked the top's netlist when make read it, before the flow had written
 ``final.v``, and fell back to a netlist written from a DEF that did not exist yet. The checks now
 depend on the final netlists, parasitics and databases of both levels (commit ecfe96b).
+
+The same command on a clean clone of ecfe96b ended with exit 0 after 50 minutes:
+
+::
+
+    SIGNOFF PASS keymatch_way: 27 passed
+    SIGNOFF PASS keymatch: 29 passed
+    SCAN SHIFT PASS (partition, top)        RESET XCHECK PASS (RTL, partition netlist)
+    pass both levels 143935 cells, 0 SLVT, 0.0 % against 32 %
+    pass standard cells at SS: load 105.585 mW, idle 3.256 mW, 3.1 % against 15 %
+    pass func / bist   out of a macro       26.9 ps
+    func SS setup +5.4   func FF hold +2.4   bist FF hold +2.3   shift FF hold +17.7
+    Verdict: EQUIVALENT (partition, top)
+
+This is the design's sign-off as the requirements define it: one clean run of ``make signoff``
+with SIGNOFF PASS at every level and every own check passing.

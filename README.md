@@ -15,11 +15,11 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 ## Status
 
-The RTL is frozen at commit f7f6e40. Both levels are signed off: the sign-off command's whole
-run gives SIGNOFF PASS on the routed partition `keymatch_way` (layout of commit 8f24253) and on
-the routed top `keymatch` with eight copies of it (layout of commit aa7af8f). Both runs were
-made at commit e1fc0b1, with the testbench's reset-timing and address-map checks in. The figures of both runs are in `runs/signoff.csv`, and `signoff/pending` is empty.
-The own checks and flat timing below were run on the same layouts. Figures marked as estimates
+The RTL is frozen at commit f7f6e40. Both levels are signed off. `make signoff` on a clean clone
+of commit ecfe96b rebuilt the partition `keymatch_way` and the top `keymatch` with its eight
+copies, gave SIGNOFF PASS at both levels, and passed every own check and flat timing
+(runs/top_signoff.rst). The recorded figures in `runs/signoff.csv` come from the whole runs at
+commit e1fc0b1 on the same layouts, and `signoff/pending` is empty. Figures marked as estimates
 rest on the macros' typical-only timing view or on an activity estimate.
 
 | Target | Limit | Measured | Source |
