@@ -1,0 +1,1 @@
+s/^endmodule$/ assign scan_out[0] = scan_in[0];\nendmodule/
