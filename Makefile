@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
@@ -19,6 +20,7 @@ help:
 	@echo "make checks        floorplan, scan, slack and router checks of the flow"
 	@echo "make model         model checks of the update protocol"
 	@echo "make signoff       every level from a clean build, sign-off and the own checks"
+	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
 .PHONY: help
 
 # FUNCTION
@@ -91,18 +93,3 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 flat_timing: | signoff_top
 endif
 .PHONY: signoff signoff_way signoff_top
-
-# HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level for integration.
-HANDOFF = $(BUILD)/handoff
-
-handoff: way_route top_route top_abstract
-	@mkdir -p $(HANDOFF)/keymatch_way $(HANDOFF)/keymatch
-	cp $(WAY_DIR)/final.gds $(WAY_DIR)/final.v $(WAY_DIR)/final.spef $(HANDOFF)/keymatch_way/
-	cp $(WAY_ABSTRACT)/keymatch_way.lef $(WAY_ABSTRACT)/keymatch_way_*.lib $(HANDOFF)/keymatch_way/
-	cp constraints/keymatch_way.*.sdc $(HANDOFF)/keymatch_way/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/keymatch/
-	cp $(TOP_ABSTRACT)/keymatch.lef $(TOP_ABSTRACT)/keymatch_*.lib $(HANDOFF)/keymatch/
-	cp constraints/keymatch.*.sdc $(HANDOFF)/keymatch/
-	@ls -l $(HANDOFF)/*
-.PHONY: handoff
