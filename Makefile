@@ -17,7 +17,7 @@ help:
 	@echo "make function      sign-off function checks of both levels"
 	@echo "make place         synthesis and layout of both levels"
 	@echo "make early         constraint and tap checks on the placed databases"
-	@echo "make checks        floorplan, scan, slack and router checks of the flow"
+	@echo "make checks        floorplan, scan, feed point, slack and router checks of the flow"
 	@echo "make model         model checks of the update protocol"
 	@echo "make signoff       every level from a clean build, sign-off and the own checks"
 	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
@@ -47,14 +47,18 @@ early_top: $(TOP_DIR)/6_detail.def
 .PHONY: early early_way early_top
 
 # FLOW CHECKS
-# Floorplan and scan targets on the placed databases, and the final stage's slack and router
-# violations of each level against signoff/pending.
-checks: way_check top_check
+# Floorplan and scan targets on the placed databases, the top's IR feed points against its grid,
+# and the final stage's slack and router violations of each level against signoff/pending.
+checks: way_check top_check top_feed_points stage_slack router_drc
+
+stage_slack:
 	tclsh scripts/check_stage_slack.tcl keymatch_way $(WAY_DIR)/reports/9_final.summary.txt
-	tclsh scripts/check_router_drc.tcl keymatch_way $(WAY_DIR)/reports/9_final_drc.rpt
 	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/9_final.summary.txt
+
+router_drc:
+	tclsh scripts/check_router_drc.tcl keymatch_way $(WAY_DIR)/reports/9_final_drc.rpt
 	tclsh scripts/check_router_drc.tcl keymatch $(TOP_DIR)/reports/9_final_drc.rpt
-.PHONY: checks
+.PHONY: checks stage_slack router_drc
 
 # CONTINUOUS INTEGRATION
 ci: function place early checks final_equivalence

@@ -77,6 +77,17 @@ $(TOP_DIR)/6_detail.png: $(TOP_DIR)/6_detail.def $(TOP_SCRIPTS)/picture.tcl
 $(TOP_DIR)/reports/6_detail.ir.txt: $(TOP_DIR)/6_detail.odb $(TOP_SCRIPTS)/ir.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/ir.tcl,$<,$@,$(TOP_DIR)/logs/ir.log)
 
+# FEED POINTS
+# Sign-off's IR feed points in the top's configuration are derived from the pads and M9 straps
+# that the grid stage writes with its database. The check fails once they no longer agree.
+TOP_FEED_CONFIG ?= signoff/keymatch.toml
+TOP_FEED_FILES = $(TOP_DIR)/reports/power_sources.toml $(TOP_DIR)/reports/bumps.txt
+$(TOP_FEED_FILES): $(TOP_DIR)/2_pdn.odb
+
+top_feed_points: $(TOP_FEED_FILES) scripts/check_feed_points.py
+	python3 scripts/check_feed_points.py $(TOP_FEED_CONFIG) $(TOP_FEED_FILES)
+.PHONY: top_feed_points
+
 top_floorplan: $(TOP_DIR)/1_floorplan.odb
 top_pdn: $(TOP_DIR)/2_pdn.odb
 top_pins: $(TOP_DIR)/3_pins.odb
