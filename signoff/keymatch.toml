@@ -106,6 +106,15 @@ reason = "the test modes keep the functional reset path through u_reset_sync, wi
 workload = "test=workload,seed=1"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
+
+# FEED POINTS
+# Derived from the grid stage (flow/top/2_pdn.tcl), which writes the pads to bumps.txt and a point
+# every 4 um along each strap under a pad to power_sources.toml, both in build/keymatch/reports.
+# The lists feed each of those straps at two points instead, 4 um above and below the pad's
+# centre, and make top_feed_points fails when they differ. After a change to the grid or the
+# bumps, replace both lists with the output of
+#   python3 scripts/check_feed_points.py --print signoff/keymatch.toml \
+#     build/keymatch/reports/power_sources.toml build/keymatch/reports/bumps.txt
 sources.VDD = [
   ["M9", 15.5, 16.37], ["M9", 15.5, 24.37], ["M9", 25.5, 16.37], ["M9", 25.5, 24.37],
   ["M9", 15.5, 56.37], ["M9", 15.5, 64.37], ["M9", 25.5, 56.37], ["M9", 25.5, 64.37],
