@@ -39,44 +39,112 @@ are served, so the fail bits can also be polled. Behaviour in the BIST window is
 Scan
 ----
 
-Scan flops are the kit's SDFH cells. They have only an inverted output, so a chain inverts its
-data once per flop, and a chain of odd length delivers its input inverted. The flow writes each
-level's chains, their lengths, their inversion and their flop order to
-``reports/scan_chains.txt`` in that level's build folder.
+Scan flops are the kit's SDFH cells. They have only an inverted output, so every flop on a chain
+passes its bit on inverted, and a chain of odd length delivers its input inverted. The layout flow
+swaps the flops for their scan twins after the floorplan and stitches the chains by place after a
+first global placement. Chains stay within one level.
 
 ==============  ==================================  ==========================================
 Level           Ports                               Chains
 ==============  ==================================  ==========================================
-way ``w``       ``scan_in[6w + i]``,                six chains of 583 or 584 flops
-                ``scan_out[6w + i]``, ``i`` 0..5
-top             ``scan_in[48 + i]``,                six chains of 734 or 735 flops
+way ``w``       ``scan_in[6w + i]``,                six chains, two of 584 flops and four of
+                ``scan_out[6w + i]``, ``i`` 0..5    583
+top             ``scan_in[48 + i]``,                six chains of 734 flops
                 ``scan_out[48 + i]``, ``i`` 0..5
 ==============  ==================================  ==========================================
 
 The figures are those of the layout at the commit named in the README. Each partition's chains
-are wired straight to top scan ports, so they shift in parallel with the top's. The longest
-chain sets the shift length, 735 cycles.
+are wired straight to top scan ports, through buffers and inverters that cancel, so all 54 chains
+shift in parallel and the longest sets the shift length, 734 cycles. The reset synchronizer's two flops and the
+``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so they
+stay off the chains.
 
-==============  ===========  =============  ==============================================
-Phase           ``scan_en``  ``test_mode``  Clock
-==============  ===========  =============  ==============================================
-shift           1            1              ``clk`` at up to 100 MHz
-capture         0            1              one or more ``clk`` pulses
-==============  ===========  =============  ==============================================
+===================  ===================  ===================  ==============================
+Pin or gate          Shift                Capture              Functional and BIST
+===================  ===================  ===================  ==============================
+``test_mode``        1                    1                    0
+``scan_en``          1                    0                    0
+``rst_n``            1                    1                    as in ``interface.rst``
+``clk``              up to 100 MHz        pulses at the shift  640 ps
+                                          period
+clock gates          open                 open                 by their enables
+macro clock gate     closed               open                 open
+other inputs         held                 pattern values       functional
+===================  ===================  ===================  ==============================
 
-``test_mode`` opens every clock gate except the macros' own, so every flop is clocked in shift
-and capture. The macros' clock passes a gate that is closed while ``scan_en`` is high, so their
-contents survive shifting. Patterns for the key comparators and the other logic behind the macros
-therefore write known words to the macros in capture cycles, then read them and capture the
-result, while BIST covers the macros themselves.
+``test_mode`` drives the test enable of every clock gate except the one in front of each way's
+macros. That gate has its test enable tied low and is enabled by ``scan_en`` low, so the macros
+get no clock edge while the chains shift and keep their contents from one pattern to the next. In
+capture they are clocked, and their enable, write, address and data inputs come from the loaded
+flops.
 
-The reset synchronizer's two flops and the ``key_ready`` and ``res_valid`` registers have an
-asynchronous clear and no scan twin, so they stay off the chains. ``rst_n`` must be held high during shift and capture.
+A test runs as follows:
 
-The scan insertion and stitching are done by the layout flow after the floorplan and after a
-first global placement. ``make scan_shift`` shifts a pattern through every chain of each level's
-final netlist in the simulator, and fails on a mismatch, on a macro clock edge during shift or on
-a changed macro word. No ATPG patterns have been generated.
+1. Hold ``rst_n`` low for at least 4 edges of ``clk``, then high for the rest of the test.
+2. Set ``test_mode`` high and keep it high.
+3. Set ``scan_en`` high and shift 734 cycles. The shorter chains take their first bits as filler.
+4. Set ``scan_en`` low, apply the pattern's inputs, strobe the outputs and give the capture
+   pulses.
+5. Set ``scan_en`` high and shift the captured state out while the next pattern shifts in.
+
+``scan_en`` and ``test_mode`` are held constant in every signed-off mode. Layout times their own
+paths with 15 functional periods (9.6 ns), so they must change while ``clk`` is low and at least
+10 ns ahead of the next rising edge. Capture has no signed-off mode of its own: its data paths are
+those that func and bist mode time at 640 ps, but with every clock gate open. We therefore state
+capture at the shift period only.
+
+``make handoff`` writes each level's chains as data to ``keymatch_way_scan_chains.csv`` and
+``keymatch_scan_chains.csv`` in ``build/handoff``. Each has a header line and one line per flop, in
+shift order, from the chain report of the stitching traced through the level's final netlist,
+buffers and inverters included.
+
+=====================  ========================================================================
+Column                 Content
+=====================  ========================================================================
+``chain``              scan port bit of the chain
+``scan_in``            input port of the chain
+``scan_out``           output port of the chain
+``length``             flops on the chain
+``position``           1 for the flop that ``scan_in`` feeds, up to ``length``
+``flop``               flop instance; in the top's file a partition's flops follow the
+                       partition instance and a slash
+``partition``          top's file only: the partition instance the chain runs through, or
+                       empty for the top's own chains
+``partition_chain``    top's file only: the partition's own chain (its scan port bit)
+``inverted_in``        1 if the flop stores the complement of the bit applied at ``scan_in``
+``inverted_out``       1 if ``scan_out`` shows the complement of the flop's stored bit
+=====================  ========================================================================
+
+The writer fails on any line of a chain report that it cannot read, on a flop that the netlist
+does not place at that point of the chain, on an inversion that the report does not give and on a
+scan flop left out. Each file is then compared with the chain lengths and inversions that the scan
+shift testbench (``scripts/scan_shift.tcl``) takes from the same reports, and is kept only if they
+agree. ``make chain_cases`` runs the writer on faulty inputs from ``tests/cases`` and fails if any
+of them passes. ``make scan_shift`` shifts a pattern through every chain of each level's final
+netlist in the simulator, and fails on a mismatch, on a macro clock edge during shift or on a
+changed macro word.
+
+Scan patterns
+-------------
+
+No ATPG patterns have been generated. The macros have no scan wrapper, so the logic on either side
+of them is reached only through the macros themselves, and the patterns for it must work through
+a model of the macros' read and write behaviour (``model/fakeram_256x64.sv`` and
+``model/fakeram_256x128.sv``):
+
+* The shadow logic between the macro outputs and the next registers (the key compare of the
+  segment banks, and the fingerprint compare, the merge of updates and the BIST compare of the
+  fingerprint bank) sees a word only after a read. A macro's output holds the
+  word of its last read and is unknown until the first one. A pattern therefore reads a known word
+  on one capture pulse and captures the comparators' result in the next registers on a second.
+  The word is written by an earlier pulse of the same pattern or by an earlier pattern, since
+  shifting leaves the macros untouched.
+* The logic that drives the macros' enable, write, address and data inputs ends in the macro, so
+  its faults are seen only in what a later read returns. A pattern writes a word through the logic
+  under test and reads it back through the shadow logic in a later capture pulse or pattern. For
+  an address fault the read address must hold a word that differs from the one written.
+
+BIST covers the macros themselves and the engine's paths into them, at 640 ps.
 
 Testbench checks
 ----------------
