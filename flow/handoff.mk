@@ -69,7 +69,12 @@ endef
 $(eval $(call level_handoff,keymatch_way,$(WAY_DIR)))
 $(eval $(call level_handoff,keymatch,$(TOP_DIR)))
 
-handoff: $(keymatch_way_HANDOFF) $(keymatch_HANDOFF)
+# The grid stage writes the bump positions with its database.
+$(HANDOFF)/keymatch/keymatch_bumps.txt: $(TOP_DIR)/2_pdn.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/reports/bumps.txt $@
+
+handoff: $(keymatch_way_HANDOFF) $(keymatch_HANDOFF) $(HANDOFF)/keymatch/keymatch_bumps.txt
 	@ls -l $(HANDOFF)/keymatch_way $(HANDOFF)/keymatch
 .PHONY: handoff
 
