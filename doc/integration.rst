@@ -3,31 +3,52 @@ Key-match integration notes
 
 The key-match subsystem is handed over as one hardened block, ``keymatch``, that contains eight
 copies of the hardened partition ``keymatch_way``. These notes give what the chip needs to place,
-power, clock and time it. Ports and behaviour are specified in ``interface.rst``, test access in
-``test.rst``, and the budgets behind the figures below in ``plan.rst``.
+power, clock, time and test it. Ports and behaviour are specified in ``interface.rst``, test
+access in ``test.rst``, and the budgets behind the figures below in ``plan.rst``.
 
-Views
------
+Hand-off files
+--------------
 
-``make handoff`` builds both levels from the checkout and collects their views under
-``build/handoff``:
+``make handoff`` collects each level's files in ``build/handoff/LEVEL``, every file named after
+its level (``keymatch`` or ``keymatch_way``). Only the top's files are needed to build the chip.
+The partition's stand beside them for flat timing and for checks at the partition level. The
+scripts are in ``flow/way`` for the partition and ``flow/top`` for the top, except
+``scripts/scan_chains.py``, whose files are checked against ``scripts/scan_shift.tcl`` as
+``test.rst`` describes.
 
-=============  =============================================  ==================================
-View           ``keymatch``                                   ``keymatch_way``
-=============  =============================================  ==================================
-Layout         ``final.gds``, with the partitions merged      ``final.gds``
-Abstract       ``keymatch.lef``                               ``keymatch_way.lef``
-Timing         ``keymatch_SS.lib``, ``_TT.lib``, ``_FF.lib``  ``keymatch_way_SS.lib`` and so on
-Netlist        ``final.v``, with the partitions as instances  ``final.v``
-Parasitics     ``final.spef``                                 ``final.spef``
-Constraints    ``keymatch.func.sdc``, ``.shift``, ``.bist``   ``keymatch_way.func.sdc`` and so on
-=============  =============================================  ==================================
+=============================  ==========================  ==================  ====================
+File                           Content                     Written by          Script
+=============================  ==========================  ==================  ====================
+``LEVEL.gds``                  layout, with the            ``way_gds``,        ``gds.py``
+                               partitions merged at top    ``top_gds``
+``LEVEL.v``                    final netlist               ``way_final``,      ``9_final.tcl``
+                                                           ``top_final``
+``LEVEL.lef``                  abstract                    ``way_abstract``,   ``abstract.tcl``
+                                                           ``top_abstract``
+``LEVEL_SS.lib`` (TT, FF)      timing view of a corner     the same            ``abstract.tcl``
+``LEVEL_SS.spef`` (TT, FF)     parasitics of a corner      ``handoff``         ``spef.tcl``
+``LEVEL.func.sdc`` (shift,     constraints of a mode       ``handoff``         copied from
+bist)                                                                          ``constraints/``
+``LEVEL_scan_chains.csv``      scan chains                 ``handoff``         ``scan_chains.py``
+``keymatch_bumps.txt``         bump positions              ``top_pdn``         ``2_pdn.tcl``
+=============================  ==========================  ==================  ====================
 
 Each Liberty view is written in a session with only its own corner loaded, from the bist-mode
 constraints without port driving cells, so its arcs carry no driver delay. The top's views time
-the partitions by the partition's views of the same corner. The constraints source the sign-off
-command's helper ``sdc.tcl`` for ``at_mean_arrival``, so a chip flow without it must replace that
-call by the clock latency given under Clock below.
+the partitions by the partition's views of the same corner.
+
+The kit has one set of extraction rules, with a single model, so there are no slow or fast
+parasitics. Each level's three SPEF files are extracted from its final database with those rules,
+a session for each corner, and carry the same parasitics under each corner's name. The
+partition's files equal the final stage's extraction, from which the Liberty views were written,
+line for line. The top's differ from it only where a few scan pins tap their nets (at most 9 of
+33,969 nets, with the same capacitance), since the extraction does not repeat exactly. Sign-off
+extracts the same layouts with the same rules by its own tool, and reads 6% (top) to 8%
+(partition) less total net capacitance, with more of it as coupling. Flat timing, which closes,
+used sign-off's extraction.
+
+The constraints source the sign-off command's helper ``sdc.tcl`` for ``at_mean_arrival``, so a
+chip flow without it must replace that call by the clock latency given under Clock below.
 
 Outline and pins
 ----------------
@@ -47,16 +68,18 @@ south          ``clk`` at the middle of the edge, ``rst_n``, ``scan_en``, ``test
                outputs in the channels between partitions
 =============  ==============================================================================
 
-The abstract blocks M1 to M9 over the whole outline, so no chip signal crosses the block.
+The abstract blocks M1 to M9 over the whole outline. The chip must keep its cells, signal routes
+and supply straps off the block, and reach the pins from outside the outline.
 
 Power
 -----
 
 There is one supply, VDD and VSS at 0.63 V (SS). The block's supply pins are the M9 straps of its
 mesh (2.0 um wide at a 10 um pitch), which expect flip-chip bumps of 16 um, 40 um apart per rail
-and staggered by 20 um between the rails, 144 bumps per rail. The flow writes their positions to
-``reports/bumps.txt`` in the top's build folder, and sign-off's IR analysis feeds each bump at
-four points on its pad (``[power]`` sources in ``signoff/keymatch.toml``).
+and staggered by 20 um between the rails, 144 bumps per rail. ``keymatch_bumps.txt`` gives each
+bump's rail, centre and pad size in the block's coordinates, and the chip's bump plan must place a
+bump of that rail at each. Sign-off's IR analysis feeds each bump at four points on its pad
+(``[power]`` sources in ``signoff/keymatch.toml``).
 
 ==================================  ===================================================
 Figure                              Value
@@ -71,37 +94,95 @@ The 3% drop of the specification is shared as 2% at the top and 1% in a partitio
 takes each bump as an ideal supply, so the drop in the package and the bumps comes on top of
 these figures.
 
-Clock and timing
-----------------
+Clock
+-----
 
 ``clk`` is the only clock, 640 ps. All registers of both levels are on it, there is no clock
 crossing inside the block, and ``rst_n`` is released through a two-flop synchronizer.
 
-Port delays are constrained from the mean clock arrival at the block's registers, not from the
+Port delays are constrained from the mean clock arrival at the level's registers, not from the
 ``clk`` pin. The chip must therefore clock the registers that face the block at that mean
-arrival, which the top's Liberty view gives as its clock tree paths:
+arrival, that is later than the block's ``clk`` pin by the block's insertion delay. The Liberty
+views give it as clock tree paths, over input slews of 0 to 261 ps:
 
-=======  ==========================  ==========================
-Corner   Shortest tree path (ps)     Longest tree path (ps)
-=======  ==========================  ==========================
-SS       403 to 429                  462 to 494
-TT       311 to 324                  356 to 377
-FF       254 to 262                  295 to 309
-=======  ==========================  ==========================
+=======  ====================  ====================  ====================  ====================
+Corner   Top, shortest (ps)    Top, longest (ps)     Partition, shortest   Partition, longest
+=======  ====================  ====================  ====================  ====================
+SS       403 to 429            462 to 494            175 to 227            217 to 268
+TT       311 to 324            356 to 377            129 to 166            159 to 196
+FF       254 to 262            295 to 309            102 to 127            127 to 151
+=======  ====================  ====================  ====================  ====================
 
-Within that reference the key inputs may arrive up to 290 ps after the edge and the results
-leave with 255 ps of the period left outside, as the specification gives. The minimum delays
-are 0 ps, so hold is checked against a boundary with no delay outside. Scan ports take 20% of
-the 10 ns shift period outside, and ``rst_n`` only a one-period wire bound.
+The top's final stage puts the mean register arrival at 475 ps (SS), 359 ps (TT) and 294 ps (FF)
+behind a ``clk`` pin driven by a BUFx4 cell, with 42 ps of spread at SS.
 
-The block closes with 5.4 ps of setup slack at SS and 4.4 ps of hold slack at FF in its own
-sign-off, and flat timing across both levels gives +5.4 ps and +2.4 ps. The margins are thin, so
-the chip's clock to the block should be balanced to the figures above and not skewed against the
-key bus.
+Port timing
+-----------
 
-Test
-----
+Every input is driven by a BUFx4_ASAP7_75t_R cell and every output loads 4 fF, and delays count
+from the mean clock arrival. The figures are those of the SDCs of each mode, and the
+``[[timing.port]]`` entries of ``signoff/keymatch.toml`` and ``signoff/keymatch_way.toml`` hold
+sign-off to them.
 
-``test.rst`` describes BIST through configuration packets and the status pins, and scan with
-its 54 chains (six per partition and six at the top, at most 735 flops) and the shift and capture
-settings of ``scan_en`` and ``test_mode``. Scan patterns have not been generated.
+================  ======================================  ==========  ===========  ===========
+Level             Ports                                   Modes       Input        Output
+                                                                      delay (ps)   delay (ps)
+================  ======================================  ==========  ===========  ===========
+``keymatch``      ``key_valid``, ``key_data``,            func, bist  0 to 290
+                  ``key_len``, ``key_tag``
+``keymatch``      ``key_ready``, ``res_*``,               func, bist               0 to 255
+                  ``bist_done``, ``bist_fail``
+``keymatch``      ``scan_en``, ``test_mode``              func, bist  0 to 290
+``keymatch``      ``scan_in``, ``scan_out``               func, bist  0 to 128     0 to 128
+``keymatch``      every port but ``rst_n``                shift       0 to 2,000   0 to 2,000
+``keymatch``      ``rst_n``                               all         none
+``keymatch_way``  ``lk_*``, ``up_*``, ``bist_start``,     func, bist  0 to 384
+                  ``rst_n``, ``scan_en``,
+                  ``test_mode``, ``scan_in``
+``keymatch_way``  ``mt_*``, ``bist_done``,                func, bist               0 to 384
+                  ``bist_fail``, ``scan_out``
+``keymatch_way``  every port                              shift       0 to 2,000   0 to 2,000
+================  ======================================  ==========  ===========  ===========
+
+The clock is 640 ps in func and bist mode and 10 ns in shift mode, with 20 ps of setup and 8 ps
+of hold uncertainty in each. The key inputs may thus arrive up to 290 ps after the reference
+edge, and the results leave with 255 ps of the period left outside, as the specification gives.
+The minimum delays are 0 ps, so hold is checked against a boundary with no delay outside.
+``rst_n`` has no clocked budget, only a bound of 640 ps on its wire from the port and no hold
+check. Case analysis holds ``scan_en`` and ``test_mode`` in every mode, and their delays apply in
+layout only.
+
+The port budgets and the insertion delays involve no macro arc, though the macros' clock pins load
+the tree by their typical view at every corner. The slack figures below include paths into and
+out of the macros, which are timed by that typical view with twice the cells' derate, and are
+estimates.
+
+===================================  ========================================================
+Figure                               Value
+===================================  ========================================================
+Top's own sign-off                   setup +5.4 ps (SS), hold +4.4 ps (FF) (estimate)
+Partition's own sign-off             setup +24.4 ps (SS), hold +7.6 ps (FF) (estimate)
+Flat timing across both levels       setup +5.4 ps (SS), hold +2.4 ps (FF) in func (estimate)
+===================================  ========================================================
+
+The margins are thin, so the chip's clock to the block should be balanced to the insertion above
+and not skewed against the key bus.
+
+What the chip must do
+---------------------
+
+* Place the block, keep the chip's cells, routes and straps outside its outline, and reach its
+  pins from the edges given above.
+* Drive ``clk`` at the middle of the south edge, and clock the registers that face the block at
+  its mean register arrival (Clock above).
+* Meet the port delays of the table, with the chip's side of each path inside the delay given
+  for it.
+* Place a VDD or VSS bump at each position of ``keymatch_bumps.txt``, and budget the drop in the
+  package and the bumps beyond the block's own.
+* Drive ``rst_n`` low for at least 4 edges of a running ``clk``, and release it at any time. It
+  has only a wire bound of 640 ps, and the release is synchronized inside (``interface.rst``,
+  Reset).
+* Hold ``scan_en`` and ``test_mode`` low in functional use and in BIST, and drive the 54
+  ``scan_in`` bits to a fixed level. In test, connect the scan ports to the chip's test access and
+  follow ``test.rst`` for the shift and capture settings. BIST needs no pin of its own. It starts
+  by a configuration packet and reports on ``bist_done`` and ``bist_fail``.
