@@ -78,7 +78,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make signoff` | every level from a clean build to GDS, the sign-off command, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
-| `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and constraints of both levels in `build/handoff` |
+| `make handoff` | GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of both levels, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
