@@ -40,6 +40,7 @@
   "bench": {
     "top": "keymatch_tb",
     "files": [
+      "tb/keymatch_activity_pkg.sv",
       "model/keymatch_ref.sv",
       "tb/keymatch_tb.sv"
     ],

@@ -40,6 +40,7 @@
       "rtl/keymatch_reset_sync.sv",
       "rtl/keymatch_reset_tree.sv",
       "rtl/keymatch.sv",
+      "tb/keymatch_activity_pkg.sv",
       "model/keymatch_ref.sv",
       "tb/keymatch_tb.sv"
     ],

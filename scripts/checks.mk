@@ -16,7 +16,7 @@ TOP_NETLIST ?= $(TOP_DIR)/final.v
 # SIMULATION
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
-MACRO_MODELS = model/fakeram_256x64.sv model/fakeram_256x128.sv
+MACRO_MODELS = tb/keymatch_activity_pkg.sv model/fakeram_256x64.sv model/fakeram_256x128.sv
 
 # $(call rvt_copy,NETLIST,COPY)
 # The kit has cell models in RVT only. Every flavour of a cell has the same function, so the

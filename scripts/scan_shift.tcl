@@ -220,7 +220,7 @@ close $bench
 set models [glob $::env(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v]
 set list [open $output/files.f w]
 puts $list [join [concat $models [list $::env(PLATFORM_DIR)/verilog/stdcell/empty.v] \
-  [lmap model {model/fakeram_256x64.sv model/fakeram_256x128.sv} { file normalize $model }] \
+  [lmap model {tb/keymatch_activity_pkg.sv model/fakeram_256x64.sv model/fakeram_256x128.sv} { file normalize $model }] \
   [lmap source $sources { file normalize $source }] [list [file normalize $output/scan_shift_tb.sv]]] \n]
 close $list
 puts "scan_shift: [llength $chains] chains on $width ports, longest $longest, [llength $macros] macros"

@@ -20,6 +20,7 @@ rtl/keymatch_way_bist.sv
 rtl/keymatch_way_reply.sv
 rtl/keymatch_way.sv
 rtl/keymatch.sv
+tb/keymatch_activity_pkg.sv
 model/fakeram_256x64.sv
 model/fakeram_256x128.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
