@@ -149,7 +149,7 @@ BIST covers the macros themselves and the engine's paths into them, at 640 ps.
 Testbench checks
 ----------------
 
-Two checks of the testbench tie its runs to facts that a result alone does not show.
+Three checks of the testbench tie its runs to facts that a result alone does not show.
 
 * After every reset, ``key_ready`` must rise on exactly the edge that ``interface.rst`` gives
   under Reset. The testbench releases ``rst_n`` a quarter period ahead of an edge, well clear of
@@ -159,3 +159,24 @@ Two checks of the testbench tie its runs to facts that a result alone does not s
   away from the faulty row, stored in the faulty bank's slot with the stuck bit at its healthy
   level, must all hit. An inverted or swapped address bit of the segment banks moves one of them
   onto the faulty word, and its lookup misses.
+* The macro models count their clock edges, reads and writes, and keep their last address, in a
+  package of the testbench (``tb/keymatch_activity_pkg.sv``), one row per instance. The
+  testbench places each row by way and macro from its instance path and holds it to the
+  reference model outside resets and BIST runs:
+
+  - a macro may be clocked only within 16 edges of a beat or a held pending entry of its way (a
+    beat's last macro edge is its edge 14);
+  - once 16 edges pass with no beat, every macro has made exactly the accesses that the beats
+    call for since the last such point. A lookup, an accepted insert or delete and a read entry
+    read the fingerprint bank, and a direct metadata write and a write-back write it. Segment
+    bank ``(k, s)`` is read only for a lookup whose slot ``s`` passes the prefilter and whose key
+    is longer than ``16k`` bytes, and written by an insert into slot ``s`` of such a length;
+  - on an edge that follows another edge, the fingerprint bank's address is the bucket of the
+    way's last beat, or of the entry that the slot six edges earlier writes back.
+
+  The model does not follow the write-backs between a BIST start and the engine's flush, so the
+  counts start afresh when a run ends and when ``key_ready`` rises after a reset. These rules
+  catch the partition's mutants that change only activity (a root clock gate held open, beat
+  registers loaded on every edge, extra fingerprint and segment reads). With them the function
+  checks at commit 7ca31b5 caught every mutant of the sign-off draw at both levels
+  (``runs/top_signoff.rst``).

@@ -133,11 +133,11 @@ The whole runs left six survivors of the sign-off draw, all within the bars:
 ======  =======  ==========================================================  =====================
 Level   Draw     Survivor                                                    Now
 ======  =======  ==========================================================  =====================
-way     all      9: ``u_clock.wake`` stuck at 1                              survives
+way     all      9: ``u_clock.wake`` stuck at 1                              caught (activity)
 way     all      22: stage 0 ``bank_address[5]`` inverted                    caught (bist_fault 13)
-way     all      27: stage 1 bank enable term ``insert_in & slot_in`` at 1   survives
-way     control  98: fingerprint bank enable terms stuck at 1                survives
-way     control  100: root clock enable stuck at 1                           survives
+way     all      27: stage 1 bank enable term ``insert_in & slot_in`` at 1   caught (activity)
+way     control  98: fingerprint bank enable terms stuck at 1                caught (activity)
+way     control  100: root clock enable stuck at 1                           caught (activity)
 top     all      18: ``u_reset_sync.first_stage_n`` never reset              caught (registers 7)
 ======  =======  ==========================================================  =====================
 
@@ -149,16 +149,42 @@ bank address moves one of them onto the faulty word and its lookup misses. With 
 function run at each level (design, bench, coverage, mutants, then gatesim) gave way 28 of 30
 and 18 of 20, top 30 of 30 and 20 of 20, with 100% line and branch coverage at both levels.
 
-The four that survive change only activity: an extra read whose data no later stage uses, address
-pins that move while a bank is disabled, or a clock gate held open. No output differs, so a bench that watches the ports cannot see them. A
-monitor bound into the macro models caught 27, 98 and 100, but sign-off's design check refuses a
-bench that reaches inside the design, so it was not kept. They stay listed here and in the
-README. The idle power figure of ``make idle_power`` would show a root gate held open, but it
-runs on the design, not on mutants.
-
 With the two checks in, both whole runs were made again at commit e1fc0b1. Both gave SIGNOFF
 PASS, with the same recorded figures, and the mutant check caught top 30 of 30 and 20 of 20 and
 way 28 of 30 and 18 of 20 (survivors 9, 27, 98 and 100).
+
+Those four change only activity: an extra read whose data no later stage uses, address pins that
+move while a bank is disabled, or a clock gate held open. No output differs, so a bench that
+watches the ports cannot see them. A monitor bound into the macro models caught 27, 98 and 100,
+but sign-off's design check refused it (the bench reached inside the design), so it was not
+kept. The macro models now count their own clock edges, reads, writes and last address into a
+package of the bench, and the bench holds the counts to the reference model without naming the
+design's hierarchy (doc/test.rst, Testbench checks). The package is listed among the bench files
+of ``designs/*.json``, ahead of the reference model. It need not stand with the macro models in
+``[[macro]] model``, because the bench files are compiled with the models in every run, and the
+design check accepts it.
+
+Before the mutant runs the rules were run on the unmodified design, with no false report: a
+macro's last clock edge came at most 14 edges after its way's last beat, every count matched, and
+every checked fingerprint address matched. In copies of the RTL with each of the four mutants
+applied by hand, every run of the bench failed except the BIST run for 27 and 98. The function
+checks (lock, design, bench, coverage, mutants) at commit 7ca31b5 then gave:
+
+=====  =======  ===========================  ==========================================
+Level  Draw     Caught                       Not counted
+=====  =======  ===========================  ==========================================
+way    all      30 of 30                     28 proved equivalent
+way    control  20 of 20                     102 proved equivalent
+top    all      30 of 30                     mutant 0 set aside (stage 1 write pin of a
+                                             disabled bank, way 4)
+top    control  20 of 20                     none
+=====  =======  ===========================  ==========================================
+
+No mutant survives at either level. Mutant 8 of the partition (fingerprint address bit 0
+inverted at the macro pin), which sign-off had set aside by its rule in earlier runs, is now
+caught by the address rule.
+Line and branch coverage stay at 100% at both levels, and the bench's twelve runs simulate in
+3.6 s at the partition and 2.6 s at the top.
 
 ``make ci`` on a clean clone of commit 9a98f65 (6 minutes 19 seconds) passed and rebuilt both
 levels' final DEF files byte for byte equal to the signed-off ones, so the signed-off layouts

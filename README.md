@@ -56,8 +56,6 @@ rest on the macros' typical-only timing view or on an activity estimate.
   routing is clean there and sign-off's deck passes.
 - Sign-off's deck checks a fifth of the top's windows in each run. Three draws have passed, so
   up to three fifths of the top has been checked, and the rest has not.
-- Four mutants of the sign-off draw survive in the partition (each changes only activity, such as
-  an extra macro read or a clock gate held open, and no output); runs/top_signoff.rst lists them.
 
 ## Using the repository
 
