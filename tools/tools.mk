@@ -112,3 +112,9 @@ space := $(empty) $(empty)
 define simulate_cells
 	$(SIMULATOR) -nospecify -f $1 --top $2 --seed $3 > $4 2>&1
 endef
+
+# $(call simulate_cells_single,FILELIST,TOP,SEED,LOG)
+# The same on one thread, for runs that are started several at a time.
+define simulate_cells_single
+	$(SIMULATOR) -nospecify --threads 1 --build-threads 1 -f $1 --top $2 --seed $3 > $4 2>&1
+endef
