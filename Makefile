@@ -8,6 +8,7 @@ include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
+include tb/bist_macros.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
@@ -19,6 +20,7 @@ help:
 	@echo "make early         constraint and tap checks on the placed databases"
 	@echo "make checks        floorplan, scan, feed point, slack and router checks of the flow"
 	@echo "make model         model checks of the update protocol"
+	@echo "make bist_macros   BIST of the RTL top with a stuck bit in each macro in turn"
 	@echo "make signoff       every level from a clean build, sign-off and the own checks"
 	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
 .PHONY: help
