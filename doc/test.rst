@@ -36,6 +36,41 @@ Lookups and updates sent during a run are answered as misses and as BUSY, and re
 are served, so the fail bits can also be polled. Behaviour in the BIST window is given in
 ``interface.rst``.
 
+BIST fail bits per macro
+------------------------
+
+``make bist_macros`` checks that BIST names each faulty macro alone. It simulates the RTL top 73
+times, four runs at a time. In 72 runs the model of one macro reads one bit of one word stuck
+(``+ram_stuck``, ``+ram_stuck_row``, ``+ram_stuck_bit`` and ``+ram_stuck_value``), and in the last
+run no macro is faulty. Each run (``+test=bist_macro``) applies reset, starts BIST, waits for
+``bist_done`` and reads BIST_FAIL0 to BIST_FAIL2 by packet. A faulty run passes only if
+``bist_fail`` is high and the fail bits hold exactly bit ``9w + m``, and the run without a fault
+only if ``bist_fail`` is low and every bit is clear.
+
+The cases are in ``tests/cases/bist_macros.txt``, written by ``scripts/bist_macro_cases.py``. The
+case of fail bit ``n`` puts its stuck bit in row ``(97n + 13) mod 256`` and in bit ``53n + 7``
+modulo the word width, stuck at ``n mod 2``, so every case has a word of its own and both levels
+occur on both macro sizes. The target fails if the list does not give every bit from -1 to 71
+once, or if a run fails, times out, prints no pass line or puts its fault into other than one
+instance. It ends with one line.
+
+At commit c7f698d all 73 runs passed in 12 s (``BIST MACROS PASS 73 of 73``). To see the check
+fail, we swapped the expected bits of macros 13 and 14:
+
+::
+
+    sed -f tests/cases/bist_macros_swapped_bits.sed tests/cases/bist_macros.txt > /tmp/swapped.txt
+    make bist_macros BIST_CASE_LIST=/tmp/swapped.txt
+
+Both runs failed on their fail bits, and the target ended with ``BIST MACROS FAIL 71 of 73
+passed`` and a non-zero exit. A list one line short and a time limit too short for a run also
+failed it.
+
+The test is not among the sign-off bench's runs in ``designs/keymatch.json``, because that bench
+already has the twelve runs that sign-off allows. Time is no obstacle, since one such run
+simulates in 0.1 s and the twelve take 2.6 s of the 40 s budget. The two ``bist_fault`` runs keep
+a faulty fingerprint bank and a faulty segment bank in the sign-off checks.
+
 Scan
 ----
 

@@ -33,6 +33,7 @@ rest on the macros' typical-only timing view or on an activity estimate.
 | Idle standard-cell power | at most 15% of full load | 3.1% (estimate: way 0's activity counted for all eight) | `make idle_power` |
 | SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
 | BIST of 72 macros | under 10,000 cycles | 5,391 | bench, `FIGURE bist_cycles` |
+| BIST pass and fail per macro | a fail bit per macro, read by packet | each of the 72 macros made faulty in turn sets its bit alone; 73 of 73 runs pass | `make bist_macros` |
 | Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
