@@ -186,6 +186,12 @@ caught by the address rule.
 Line and branch coverage stay at 100% at both levels, and the bench's twelve runs simulate in
 3.6 s at the partition and 2.6 s at the top.
 
+Since the macro models changed, the gatesim check was run apart at both levels (commit c7f698d,
+on the signed-off netlists). It passed 24 of 24 runs at each level, and the activity rules held on
+the synthesized and final netlists as on the RTL. The scan shift and reset checks of the
+partition (``make scan_shift_way reset_xcheck_rtl reset_xcheck_way``), whose file lists now take
+the package, also passed.
+
 ``make ci`` on a clean clone of commit 9a98f65 (6 minutes 19 seconds) passed and rebuilt both
 levels' final DEF files byte for byte equal to the signed-off ones, so the signed-off layouts
 follow from the committed files.
