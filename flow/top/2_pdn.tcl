@@ -11,9 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 run over the whole die and carry only power. The spine's rails
 # reach M8 through M5 straps, which keeps M6 free for the long horizontal
 # nets. Stacked V6 and V8 cuts are spread to the sign-off deck's spacing,
-# which is wider than the technology LEF's. The M5 to M8 stacks keep to six
-# rows of cuts, because the deck allows no M6 pad taller than 0.64 um, and
-# the full width of an M8 strap also left V7 cuts outside their M7 pads.
+# which is wider than the technology LEF's. The M5 to M8 stacks keep to two
+# rows of cuts. An M8 strap stands every 5 um, and under each the stacks'
+# M6 pads break the horizontal tracks every 5.4 um: with six rows the long
+# spine nets overflowed the router's M6 capacity along those lines. The full
+# width of an M8 strap also left V7 cuts outside their M7 pads.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -22,7 +24,7 @@ add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_
 add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS

@@ -39,7 +39,36 @@ proc port_names {pattern} {
 }
 
 # KEY AND RESULT BUSES
-set_io_pin_constraint -pin_names [port_names key_*] -region left:[span $spine_bottom $spine_top]
+# The key bus is spread evenly over the spine's height in bit order, taking
+# the horizontal layers in turn. Placed for wire length, its 537 pins had
+# gathered in the middle 39 um at two tracks apart, and their wires and those
+# of the ingress registers overflowed the router's capacity there.
+proc bit_order {ports} {
+  lsort -command {apply {{a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> name_a index_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> name_b index_b
+    if {$name_a ne $name_b} {
+      return [string compare $name_a $name_b]
+    }
+    expr {[scan $index_a %d] - [scan $index_b %d]}
+  }}} $ports
+}
+
+proc spread_pins {ports x low high} {
+  set layers $::env(IO_PLACER_H)
+  set count [llength $ports]
+  set step [expr {($high - $low) / $count}]
+  set index 0
+  foreach port [bit_order $ports] {
+    set y [expr {$low + ($index + 0.5) * $step}]
+    place_pin -pin_name $port -layer [lindex $layers [expr {$index % [llength $layers]}]] \
+      -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+  puts [format "PINS %d ports from y %.1f to %.1f um, %.3f um apart" $count $low $high $step]
+}
+
+spread_pins [port_names key_*] 0.0 [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}]
 set_io_pin_constraint -pin_names [port_names res_*] -region right:[span $spine_bottom $spine_top]
 
 # SOUTH EDGE
@@ -265,8 +294,10 @@ make_region result $east [expr {$die_width - [region_width $east]}] $die_width
 # Each bank register drives the same pin of all partitions, whose pins lie
 # under the stage that reads them. A register stands best midway between its
 # westmost and eastmost pin, so the bank is cut into bands by that midpoint.
-# A band is only as high as its cells need, in the middle of the spine, so
-# that other logic can pass above and below it.
+# A band stands in the middle of the spine, as high as its cells need at
+# BANK_DENSITY. Each register starts a trunk that runs along the spine, so a
+# band packed as densely as the ingress put all those trunks into a few um of
+# height, where they overflowed the router's capacity on M4 and M6.
 set band $::env(BANK_BAND)
 set bands [dict create]
 foreach inst [matching_registers $::env(BANK_REGISTERS)] {
@@ -294,7 +325,7 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
 foreach index [lsort -integer [dict keys $bands]] {
   set members [with_cones [dict get $bands $index]]
   set low [expr {$index * $band}]
-  set height [expr {min($spine_top - $spine_bottom, max(2.0, [cell_area $members] / $::env(REGION_DENSITY) / $band))}]
+  set height [expr {min($spine_top - $spine_bottom, max(2.0, [cell_area $members] / $::env(BANK_DENSITY) / $band))}]
   make_region broadcast_$index $members $low [expr {$low + $band}] \
     [expr {$spine_middle - $height / 2.0}] [expr {$spine_middle + $height / 2.0}]
 }

@@ -167,7 +167,10 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer looks at a trial route and swells cells where its demand passes 85% of the
+# capacity, so that the spine's logic leaves room for the trunks that pass through it.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+  -density $::env(PLACE_DENSITY)
 
 # PORT BUFFERS AND DESIGN RULES
 # Every port gets a buffer of its own. The stitched scan_en and the long
