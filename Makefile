@@ -22,6 +22,7 @@ help:
 	@echo "make model         model checks of the update protocol"
 	@echo "make bist_macros   BIST of the RTL top with a stuck bit in each macro in turn"
 	@echo "make signoff       every level from a clean build, sign-off and the own checks"
+	@echo "make release       the sign-off under the release bars, BIST of every macro and the hand-off"
 	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
 .PHONY: help
 
@@ -63,7 +64,7 @@ router_drc:
 .PHONY: checks stage_slack router_drc
 
 # CONTINUOUS INTEGRATION
-ci: function place early checks final_equivalence
+ci: function place early checks final_equivalence bist_macros
 .PHONY: ci
 
 # PICTURES
@@ -95,7 +96,15 @@ signoff_way: way_route
 signoff_top: top_route signoff_way
 	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch
 signoff: signoff_way signoff_top own_checks flat_timing final_equivalence
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 flat_timing: | signoff_top
 endif
 .PHONY: signoff signoff_way signoff_top
+
+# RELEASE
+# The sign-off above under the release bars, where nothing may stay open and the [[fault]] entries
+# marked for the release run too, then the BIST of every macro and the hand-off views. Run with -k
+# from a clean checkout; runs/release_1_0.rst records the result.
+release: SIGNOFF_FLAGS = --release
+release: signoff bist_macros handoff
+.PHONY: release
