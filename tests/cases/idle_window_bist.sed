@@ -1,0 +1,1 @@
+s/^      idle_start = \$realtime;$/&\n      bist_start();/
