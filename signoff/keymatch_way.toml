@@ -64,3 +64,69 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 workload = "test=workload,seed=1"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
+
+# OWN CHECK FAULTS
+# Each plants a bad input from tests/cases in the copy and runs one own check on it. The -o options
+# keep make from remaking the planted file's layout stages, whose dates a copy does not keep.
+[[fault]]
+name = "scan_chain_inversion_flipped"
+build = "sed -i -f tests/cases/scan_inversion_flipped.sed build/keymatch_way/reports/scan_chains.txt"
+command = "make -o build/keymatch_way/final.v scan_shift_way"
+says = "chain on scan_out[2], cycle"
+needs = ["build/keymatch_way/final.v"]
+release = true
+
+[[fault]]
+name = "sram_gate_open_in_shift"
+build = "sed -i -f tests/cases/sram_gate_open.sed build/keymatch_way/final.v"
+command = "make -o build/keymatch_way/final.v scan_shift_way"
+says = "SCAN SHIFT FAIL"
+needs = ["build/keymatch_way/final.v"]
+release = true
+
+[[fault]]
+name = "partition_reset_tied_high"
+build = "sed -i -f tests/cases/reset_input_tied_high.sed build/keymatch_way/final.v"
+command = "make -o build/keymatch_way/final.v reset_xcheck_way"
+says = "key_ready did not rise within 300 edges of the release"
+needs = ["build/keymatch_way/final.v"]
+release = true
+
+[[fault]]
+name = "sram_read_late"
+build = "cat constraints/keymatch_way.func.sdc tests/cases/macro_late.sdc > constraints/late.sdc && sed -i '/^source constraints/d' constraints/late.sdc && mv constraints/late.sdc constraints/keymatch_way.func.sdc"
+command = "make -o build/keymatch_way/final.v -o build/keymatch_way/final.spef sram_slack"
+says = "FAIL func   out of a macro"
+needs = ["build/keymatch_way/final.v", "build/keymatch_way/final.spef"]
+release = true
+
+[[fault]]
+name = "sram_clock_cut"
+build = "sed -i -f tests/cases/sram_clock_cut.sed build/keymatch_way/final.v"
+command = "make -o build/keymatch_way/final.v -o build/keymatch_way/final.spef sram_slack"
+says = "untimed g_stage[0].u_segment.g_bank[0].u_bank.u_macro/rd_out[0]"
+needs = ["build/keymatch_way/final.v", "build/keymatch_way/final.spef"]
+release = true
+
+[[fault]]
+name = "bank_rotated"
+build = "sed -i -f tests/cases/rotated_bank.sed build/keymatch_way/6_detail.def"
+command = "make -o build/keymatch_way/6_detail.def way_check"
+says = "is R90, not MY"
+needs = ["build/keymatch_way/6_detail.def"]
+release = true
+
+[[fault]]
+name = "final_stage_negative_slack"
+build = "cp --remove-destination tests/cases/negative_slack.summary.txt build/keymatch_way/reports/9_final.summary.txt"
+command = "make stage_slack"
+says = "setup_wns_ps -5.0, not listed as keymatch_way_flow_slack"
+release = true
+
+[[fault]]
+name = "final_port_inverted"
+build = "sed -i -f tests/cases/final_port_inverted.sed build/keymatch_way/final.v"
+command = "make -o build/keymatch_way/final.v way_final_equivalence"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/keymatch_way/final.v"]
+release = true
