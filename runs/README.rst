@@ -1,24 +1,32 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS with the flow's own estimate (ideal
-clocks before the tree); hold is the worst hold slack of the same report. Area is standard-cell
-area over the core, as utilization. Each record holds the report lines, the diagnosis and the fix.
+One row per run that decided something, with the commit whose files it ran on. Rows 1 to 5 ran
+before their fix was committed, so their commit is the one that held the flow and RTL that the
+record describes. Setup slack is at SS, and hold slack is the worst of the corners that the run
+timed: the flow's own estimate at SS up to placement (ideal clocks before the tree), and
+sign-off's over SS, TT and FF from row 6 on. Overflow counts the gcell
+edges over the router's derated capacity at the run's last global route. Utilization is
+standard-cell and macro area over the core; instances count every cell and macro of the level.
+Each record holds the report lines, the diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Level
      - Stage reached
-     - WNS (ps)
+     - Setup WNS (ps)
      - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Area
+     - Hold WNS (ps)
+     - Overflow (gcell edges)
+     - DRC (violations)
+     - Utilization (%)
+     - Instances
      - Record
    * - 1
+     - be6540b
      - keymatch_way
      - synthesis
      - -234.7
@@ -26,59 +34,71 @@ area over the core, as utilization. Each record holds the report lines, the diag
      - --
      - --
      - --
-     - 9,622 cells
+     - --
+     - 9,622
      - `way_input_registers.rst`_
    * - 2
+     - be6540b
      - keymatch_way
-     - detailed placement
+     - detailed placement, 13 um channels
      - +33.3
      - 0
      - +18.1
      - --
      - --
-     - 57.7%
+     - 57.7
+     - --
      - `way_channels.rst`_
    * - 3
+     - c8105ad
      - keymatch_way
-     - detailed placement
+     - detailed placement, 10 um channels
      - +32.7
      - 0
      - +17.7
      - --
      - --
-     - 61.7%
+     - 61.7
+     - --
      - `way_channels.rst`_
    * - 4
+     - e8f0e9b
      - keymatch
      - detailed placement
      - -143.6
      - -12,829
      - +27
-     - 582 edges (trial route)
+     - 582 (trial route)
      - --
-     - 25,830 cells
+     - --
+     - 25,830
      - `top_first_placement.rst`_
    * - 5
+     - 0bcb65b
      - keymatch
-     - detailed placement
+     - detailed placement, retimed top
      - +16.1
      - 0
      - +34.8
      - --
      - --
-     - 75.7%
+     - 75.7
+     - --
      - `top_first_placement.rst`_
    * - 6
+     - 53be7b1
      - keymatch_way
-     - sign-off
+     - whole sign-off run, SIGNOFF PASS
      - +24.4
      - 0
      - +7.6
      - 0
      - 0
-     - 63.1%
+     - 63.1
+     - --
      - `way_signoff.rst`_
    * - 7
+     - 70c5e1f
      - keymatch
      - sign-off (layout, timing, decks; logic)
      - +6.7
@@ -86,41 +106,96 @@ area over the core, as utilization. Each record holds the report lines, the diag
      - +6.7
      - 0
      - 0
-     - 31,436 cells
+     - --
+     - 31,436
      - `top_signoff.rst`_
    * - 8
+     - aa7af8f
      - keymatch
      - sign-off (layout, timing, decks, ir) after the grid change
      - +5.4
      - 0
      - +4.4
-     - 162 edges over derated capacity
+     - 162
      - 0
-     - 37,517 instances
+     - --
+     - 37,517
      - `top_signoff.rst`_
    * - 9
+     - a252a19
      - keymatch
      - whole sign-off run, SIGNOFF PASS
      - +5.4
      - 0
      - +4.4
-     - 162 edges over derated capacity
+     - 162
      - 0
-     - 37,517 instances
+     - --
+     - 37,517
      - `top_signoff.rst`_
    * - 10
-     - keymatch
-     - whole sign-off run again, with the new testbench checks (partition run again too), SIGNOFF PASS
+     - e1fc0b1
+     - both
+     - whole sign-off runs with the new testbench checks, SIGNOFF PASS
      - +5.4
      - 0
      - +4.4
-     - 162 edges over derated capacity
+     - 162
      - 0
-     - 37,517 instances
+     - --
+     - 37,517
      - `top_signoff.rst`_
-
+   * - 11
+     - 5691043
+     - both
+     - clean ``make -k signoff``: SIGNOFF PASS at both levels; top scan shift and SLVT share did not run
+     - +5.4
+     - 0
+     - +4.4
+     - 162
+     - 0
+     - --
+     - 37,517
+     - `top_signoff.rst`_
+   * - 12
+     - ecfe96b
+     - both
+     - clean ``make signoff``, exit 0
+     - +5.4
+     - 0
+     - +4.4
+     - 162
+     - 0
+     - --
+     - 37,517
+     - `top_signoff.rst`_
+   * - 13
+     - 29af900
+     - keymatch
+     - ``make top_route`` after the global-route fixes (flow's final stage)
+     - +30.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 76.0
+     - 36,483
+     - `top_global_route.rst`_
+   * - 14
+     - 29af900
+     - both
+     - whole sign-off runs with the outline goals and the activity checks, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - --
+     - 36,483
+     - `top_signoff.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _way_signoff.rst: way_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _top_global_route.rst: top_global_route.rst

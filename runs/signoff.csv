@@ -8,19 +8,19 @@ keymatch,bench_load_end_ns,4151.68
 keymatch,bench_load_start_ns,951.68
 keymatch,bench_slots_per_update,0.821
 keymatch,bench_throughput_pct,100
-keymatch,cell_area_um2,4530.87
+keymatch,cell_area_um2,4595.5
 keymatch,core_area_um2,54530.7
 keymatch,die_area_um2,251159
 keymatch,excepted_endpoints,12
 keymatch,exceptions,10
-keymatch,hold_slack_ns,0.004404
+keymatch,hold_slack_ns,0.00474
 keymatch,max_delays_ns,0.64
 keymatch,period_ns,0.64
-keymatch,power_mw,693.766
-keymatch,setup_slack_ns,0.005422
+keymatch,power_mw,692.126
+keymatch,setup_slack_ns,0.025367
 keymatch,synth_cells,12788
-keymatch,timed_endpoints,40068
-keymatch,wire_length_um,948691
+keymatch,timed_endpoints,40065
+keymatch,wire_length_um,918909
 keymatch_way,bench_bist_cycles,5391
 keymatch_way,bench_hit_pct,72
 keymatch_way,bench_idle_end_ns,5583.36
