@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, from the requirements and the plan
-alone. Each finding below is a case that was worked through step by step and that failed on the
-plan as it then stood. The table keeps the case, its severity, the fix now in the design (or
+alone, again after the first synthesis, and the landed files once more after sign-off. Each
+finding below is a case that was worked through step by step and that failed on the plan or
+files as they then stood. The table keeps the case, its severity, the fix now in the design (or
 why there is none) and the test or run that covers it. Where a covering test is not built yet,
 the entry says so.
 
@@ -169,7 +170,7 @@ the top floorplan), from the requirements, the plan and the interface alone.
      - serious
      - No fix with one single-port fingerprint bank per way and no write mask: each insert or
        delete needs a read and a write. The interface now states exactly when updates cost one
-       slot (ways taken in turn) and when two, and it stands as a listed limit.
+       slot (ways taken in turn) and when two. It is a missed target of the requirements (C2).
      - bench runs ``workload`` (ways in turn, 100% throughput) and ``same_way`` (slots lost per
        update)
    * - V3
@@ -221,3 +222,68 @@ the top floorplan), from the requirements, the plan and the interface alone.
      - The plan states the tolerance of 2 points and its reason; after routing the partition is
        63.1% full.
      - partition floorplan check (``make way_check``)
+
+Closure review
+--------------
+
+The landed files were read again once both levels had signed off (commit ecfe96b), against the
+requirements and the locked limits. Nothing was run for that reading. Each case below is now
+closed or listed, and names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The locked limits now bound ``die_area_um2`` by the outline that 62% partition
+       utilization gives, 23,280 um2 for the partition and 251,170 um2 for the top, and the
+       project's copies did not hold those goals.
+     - minor
+     - The lock is copied. The dies are 175.93 x 132.30 um (23,275 um2) and 737.10 x 340.74 um
+       (251,159 um2).
+     - sign-off check ``goals`` in the whole runs of both levels (runs/top_signoff.rst)
+   * - C2
+     - Updates confined to one way under full lookup load take 1.82 slots each against the one
+       slot per update that the requirements allow, and V2 listed this as a limit, not a miss.
+     - serious
+     - No fix in this release (see V2). It stands as the project's own pending row
+       ``same_way_updates`` and as a missed target in the README.
+     - bench run ``same_way`` (``FIGURE slots_per_update``, refusals per accepted update: 0.821)
+   * - C3
+     - Four partition mutants (9, 27, 98, 100) changed only macro activity and survived, and a
+       monitor bound into the macro models was refused as reaching inside the design.
+     - minor
+     - The macro models count their own clock edges, reads and writes into a package of the
+       testbench, which holds them to what the reference model allows.
+     - sign-off check ``mutants`` at both levels: 30 of 30 and 20 of 20 (runs/top_signoff.rst)
+   * - C4
+     - Most own checks had a bad input in ``tests/cases/`` but no committed command that showed
+       them failing on it.
+     - minor
+     - Each own check has a ``[[fault]]`` entry that plants its bad input and must make it fail,
+       run at the release.
+     - sign-off check ``faults`` under ``--release`` (runs/own_check_faults.rst)
+   * - C5
+     - The top's IR feed points in its sign-off configuration were copied from the grid stage's
+       output, with nothing to say so or to catch a stale copy.
+     - minor
+     - The configuration names the generating stage, and a check compares the two lists.
+     - ``make top_feed_points`` in ``make checks``, and its fault entry
+   * - C6
+     - Every global route of the top ended with gcell edges over the router's derated capacity
+       (162 at the last one), at the key entry and along the middle of the spine.
+     - minor
+     - Key pins spread over the spine, taller broadcast bands, placement that reads routes, and
+       M5 to M8 stacks of two rows of cuts.
+     - ``make top_route`` stage logs, runs/top_global_route.rst
+   * - C7
+     - The run table named no commits and mixed units in one column, and the clean
+       ``make signoff`` runs had no rows.
+     - minor
+     - One commit and one unit a column, with rows for every deciding run.
+     - runs/README.rst

@@ -84,9 +84,9 @@ bump of that rail at each. Sign-off's IR analysis feeds each bump at four points
 ==================================  ===================================================
 Figure                              Value
 ==================================  ===================================================
-Power at the workload, SS           693.8 mW: 46.2 mW in the top's cells and 81.0 mW
+Power at the workload, SS           692.1 mW: 44.5 mW in the top's cells and 80.9 mW
                                     in each partition, mostly in its macros
-Static drop at the top              1.52% (VDD), 1.69% (VSS), against 2%
+Static drop at the top              1.58% (VDD), 1.69% (VSS), against 2%
 Static drop inside a partition      0.29%, against 1%
 ==================================  ===================================================
 
@@ -108,13 +108,13 @@ views give it as clock tree paths, over input slews of 0 to 261 ps:
 =======  ====================  ====================  ====================  ====================
 Corner   Top, shortest (ps)    Top, longest (ps)     Partition, shortest   Partition, longest
 =======  ====================  ====================  ====================  ====================
-SS       403 to 429            462 to 494            175 to 227            217 to 268
-TT       311 to 324            356 to 377            129 to 166            159 to 196
-FF       254 to 262            295 to 309            102 to 127            127 to 151
+SS       368 to 392            434 to 461            175 to 227            217 to 268
+TT       282 to 294            328 to 349            129 to 166            159 to 196
+FF       231 to 238            270 to 284            102 to 127            127 to 151
 =======  ====================  ====================  ====================  ====================
 
-The top's final stage puts the mean register arrival at 475 ps (SS), 359 ps (TT) and 294 ps (FF)
-behind a ``clk`` pin driven by a BUFx4 cell, with 42 ps of spread at SS.
+The top's final stage puts the mean register arrival at 432 ps (SS), 325 ps (TT) and 264 ps (FF)
+behind a ``clk`` pin driven by a BUFx4 cell, with 46 ps of spread at SS.
 
 Port timing
 -----------
@@ -160,9 +160,9 @@ estimates.
 ===================================  ========================================================
 Figure                               Value
 ===================================  ========================================================
-Top's own sign-off                   setup +5.4 ps (SS), hold +4.4 ps (FF) (estimate)
+Top's own sign-off                   setup +25.4 ps (SS), hold +4.7 ps (FF) (estimate)
 Partition's own sign-off             setup +24.4 ps (SS), hold +7.6 ps (FF) (estimate)
-Flat timing across both levels       setup +5.4 ps (SS), hold +2.4 ps (FF) in func (estimate)
+Flat timing across both levels       setup +21.2 ps (SS), hold +4.7 ps (FF) in func (estimate)
 ===================================  ========================================================
 
 The margins are thin, so the chip's clock to the block should be balanced to the insertion above

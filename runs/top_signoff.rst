@@ -227,3 +227,47 @@ The same command on a clean clone of ecfe96b ended with exit 0 after 50 minutes:
 
 This is the design's sign-off as the requirements define it: one clean run of ``make signoff``
 with SIGNOFF PASS at every level and every own check passing.
+
+Global-route fix and the outline goals
+--------------------------------------
+
+The locked limits added goals on ``die_area_um2`` (23,280 um2 for the partition, 251,170 um2 for
+the top), and the top's flow changed to clear its global-route overflow (``top_global_route.rst``,
+commit 29af900). Both whole runs were made again with ``--record`` on that layout, with the
+testbench's activity checks in:
+
+::
+
+    SIGNOFF PASS keymatch_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  goals        4 of 4     die_area_um2 2.5116e+05 (at most 2.5117e+05)
+    PASS  ir           2 of 2     drop/VDD 1.5827 %, drop/VSS 1.6886 % (at most 2)
+    PASS  drc          3 of 3     the deck ran on 518 of the die's 2590 windows
+    SIGNOFF PASS keymatch: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's run took 5.6 minutes and the top's 35 (deck 2,110 s).
+
+=======================  ===============  ===============
+Figure (top)             059a6d0          29af900
+=======================  ===============  ===============
+setup slack (SS)         +5.4 ps          +25.4 ps
+hold slack (FF)          +4.4 ps          +4.7 ps
+IR drop VDD / VSS        1.52% / 1.69%    1.58% / 1.69%
+power at the workload    693.8 mW         692.1 mW
+wire length              948,691 um       918,909 um
+mutants all / control    100% / 100%      100% / 100%
+=======================  ===============  ===============
+
+The VDD drop now peaks at a clock buffer in the spine (1.58%), where the M5 to M8 stacks have
+two rows of cuts instead of six. The own checks and flat timing on the same runs
+(``make -k own_checks flat_timing``, 15 minutes) all passed:
+
+::
+
+    SCAN SHIFT PASS (partition, top: 54 chains)   RESET XCHECK PASS (RTL, partition netlist)
+    pass both levels 142901 cells, 0 SLVT, 0.0 % against 32 %
+    pass standard cells at SS: load 103.945 mW, idle 3.206 mW, 3.1 % against 15 %
+    pass func / bist   out of a macro       26.9 ps
+    func SS setup +21.2   func FF hold +4.7   bist FF hold +4.7   shift FF hold +13.4
+
+The deck's windows on this layout are those of one draw; the earlier draws were on the previous
+layout.

@@ -15,20 +15,20 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 ## Status
 
-The RTL is frozen at commit f7f6e40. Both levels are signed off. `make signoff` on a clean clone
-of commit ecfe96b rebuilt the partition `keymatch_way` and the top `keymatch` with its eight
-copies, gave SIGNOFF PASS at both levels, and passed every own check and flat timing
-(runs/top_signoff.rst). The recorded figures in `runs/signoff.csv` come from the whole runs at
-commit e1fc0b1 on the same layouts, and `signoff/pending` is empty. Figures marked as estimates
-rest on the macros' typical-only timing view or on an activity estimate.
+The RTL is frozen at commit f7f6e40. Both levels are signed off. The whole sign-off runs of the
+partition `keymatch_way` and of the top `keymatch` with its eight copies at commit 29af900 gave
+SIGNOFF PASS with the locked outline goals, and their figures are in `runs/signoff.csv`. The
+table's figures come from those runs and from the own checks on the same layouts. One target of
+the requirements is missed and stands in `signoff/pending`: updates confined to one way. Figures
+marked as estimates rest on the macros' typical-only timing view or on an activity estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +5.4 ps, hold +4.4 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
+| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +25.4 ps, hold +4.7 ps (FF); every mode | sign-off `slack` (estimate: typical-only macro view) |
 | Uncertainty | 20 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
 | Key input / result output delay | 290 / 255 ps | constrained and met | sign-off `sdc`, `slack` |
 | Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
-| Throughput | one lookup per cycle, less one slot per update | 100% with updates to the ways in turn; updates confined to one way cost two slots (listed limit of the single-port fingerprint bank) | bench `workload`, `same_way` |
+| Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, 1.82 slots each (pending row `same_way_updates`) | bench `workload`, `same_way` |
 | SLVT share | at most 32% of cells | 0.0% | `make slvt_share` |
 | Idle standard-cell power | at most 15% of full load | 3.1% (estimate: way 0's activity counted for all eight) | `make idle_power` |
 | SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
@@ -37,26 +37,32 @@ rest on the macros' typical-only timing view or on an activity estimate.
 | Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
-| Flat timing across both levels | closes with extracted parasitics | func setup +5.4 ps (SS), hold +2.4 ps (FF); bist +5.4 / +2.3 ps; shift hold +17.7 ps; on the sign-off runs' parasitics | `make flat_timing` |
+| Flat timing across both levels | closes with extracted parasitics | func setup +21.2 ps (SS), hold +4.7 ps (FF); bist +21.4 / +4.7 ps; shift hold +13.4 ps; on the sign-off runs' parasitics | `make flat_timing` |
 | Scan shift through every chain | chains shift, macros untouched | 54 chains, 0 mismatches, 0 macro clock edges | `make scan_shift` |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 1.52% VDD, 1.69% VSS | sign-off `ir` |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 1.58% VDD, 1.69% VSS | sign-off `ir` |
 | Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
+| Outline | partition at most 23,280 um2, top at most 251,170 um2 | 175.93 x 132.30 um (23,275 um2); 737.10 x 340.74 um (251,159 um2) | sign-off `goals` |
+| Global routing | no overflow | every global route of both levels ends within the router's derated capacity | stage logs, runs/top_global_route.rst |
 | Sign-off | SIGNOFF PASS per level | partition PASS, top PASS (whole runs) | `signoff run` |
 
 ## Open items and limits
 
-- Updates confined to one way under full lookup load cost two slots each, a limit of the
-  single-port fingerprint bank (review finding V2 in doc/design_review.rst).
+- Missed: updates confined to one way under full lookup load take 1.82 slots each (the
+  `same_way` run's 0.821 refusals per accepted update) against one. Each insert or delete needs a
+  read and a write of the single-port 256x64 fingerprint bank, which has no write mask and which
+  every lookup in every way reads. Pending entries with a bypass, write-back in a refused update's
+  own slot, and the interface's rule for ways taken in turn were tried; with the ways in turn the
+  workload runs at 100% (review findings V2 and C2 in doc/design_review.rst).
 - The project's own final-netlist equivalence proof of the top runs with the checker's control
   rule off, because the rule cannot pair the inverted-storage flops that feed asynchronous clears
   (tools/tools.mk). Sign-off's own `equiv` check passes on the top without that setting.
-- No ATPG patterns have been generated; doc/test.rst gives the scan set-up and the patterns the
-  key comparators need.
-- The top's last incremental global route leaves 162 gcell edges over the router's derated
-  capacity at the key bus entry on the west edge (none short of physical tracks). Detailed
-  routing is clean there and sign-off's deck passes.
-- Sign-off's deck checks a fifth of the top's windows in each run. Three draws have passed, so
-  up to three fifths of the top has been checked, and the rest has not.
+- No ATPG patterns have been generated; doc/test.rst gives the scan set-up and what the patterns
+  for the logic around the macros must do.
+- Sign-off's deck checks a fifth of the top's windows in each run, so each whole run checks 518
+  of 2,590. Earlier draws on the previous layout do not count for this one; the rest of the top
+  has not been checked by the deck.
+- The hold margins are thin: top +4.7 ps at FF, and +4.7 ps flat. The macros have a typical-only timing view, so
+  every slack through a macro is an estimate.
 
 ## Using the repository
 
@@ -69,12 +75,14 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), both levels to routed GDS (the partition with its views), constraint and tap checks on the placed databases, floorplan, scan, slack and router checks, final-netlist equivalence |
+| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), both levels to routed GDS (the partition with its views), constraint and tap checks on the placed databases, floorplan, scan, feed point, slack and router checks, final-netlist equivalence, BIST of every macro |
 | `make way_route`, `make top_route` | a level from synthesis to routed GDS |
 | `make final_equivalence` | final netlists with scan against the RTL |
 | `make own_checks` | scan shift, four-state reset, SLVT share, idle power, SRAM path slack |
 | `make flat_timing` | both levels timed flat with extracted parasitics |
 | `make signoff` | every level from a clean build to GDS, the sign-off command, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make release` | `make signoff` under the release bars (release faults included), `make bist_macros` and `make handoff`; run with `-k` from a clean checkout |
+| `make bist_macros` | BIST of the RTL top with a stuck bit in each of the 72 macros in turn, and once with none |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
 | `make handoff` | GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of both levels, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
