@@ -54,14 +54,19 @@ early_top: $(TOP_DIR)/6_detail.def
 # and the final stage's slack and router violations of each level against signoff/pending.
 checks: way_check top_check top_feed_points stage_slack router_drc
 
-stage_slack:
+# Each level has a target of its own, so that the partition's checks run before the top is built.
+stage_slack: stage_slack_way stage_slack_top
+stage_slack_way:
 	tclsh scripts/check_stage_slack.tcl keymatch_way $(WAY_DIR)/reports/9_final.summary.txt
+stage_slack_top:
 	tclsh scripts/check_stage_slack.tcl keymatch $(TOP_DIR)/reports/9_final.summary.txt
 
-router_drc:
+router_drc: router_drc_way router_drc_top
+router_drc_way:
 	tclsh scripts/check_router_drc.tcl keymatch_way $(WAY_DIR)/reports/9_final_drc.rpt
+router_drc_top:
 	tclsh scripts/check_router_drc.tcl keymatch $(TOP_DIR)/reports/9_final_drc.rpt
-.PHONY: checks stage_slack router_drc
+.PHONY: checks stage_slack stage_slack_way stage_slack_top router_drc router_drc_way router_drc_top
 
 # CONTINUOUS INTEGRATION
 ci: function place early checks final_equivalence bist_macros

@@ -454,7 +454,7 @@ release = true
 [[fault]]
 name = "router_short"
 build = "cp --remove-destination tests/cases/router_short.drc.rpt build/keymatch/reports/9_final_drc.rpt"
-command = "make router_drc"
+command = "make router_drc_top"
 says = "has 1 router violations, not listed as keymatch_flow_drc"
 release = true
 

@@ -119,7 +119,7 @@ release = true
 [[fault]]
 name = "final_stage_negative_slack"
 build = "cp --remove-destination tests/cases/negative_slack.summary.txt build/keymatch_way/reports/9_final.summary.txt"
-command = "make stage_slack"
+command = "make stage_slack_way"
 says = "setup_wns_ps -5.0, not listed as keymatch_way_flow_slack"
 release = true
 
