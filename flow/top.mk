@@ -215,21 +215,28 @@ FLAT_CORNERS ?= SS FF
 FLAT_TOP_RUN = $(BUILD)/signoff/keymatch
 FLAT_WAY_RUN = $(BUILD)/signoff/keymatch_way
 
+# The release fault of this check runs during the top's own sign-off, whose folder is not there
+# yet, so it points these at the flow's final netlists and parasitics.
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_WAY_NETLIST ?= $(FLAT_WAY_RUN)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
+FLAT_WAY_SPEF ?= $(FLAT_WAY_RUN)/parasitics/CORNER.spef
+
 flat_timing: export DESIGN = keymatch
 flat_timing: export PARTITION = keymatch_way
-flat_timing: export TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
-flat_timing: export PARTITION_NETLIST = $(FLAT_WAY_RUN)/layout/final.v
+flat_timing: export TOP_NETLIST = $(FLAT_TOP_NETLIST)
+flat_timing: export PARTITION_NETLIST = $(FLAT_WAY_NETLIST)
 flat_timing: export REPORTS = $(FLAT_DIR)
 flat_timing: export FLAT_PERIOD ?=
 flat_timing: scripts/flat_timing.tcl
-	@for file in $(FLAT_TOP_RUN)/layout/final.v $(FLAT_WAY_RUN)/layout/final.v \
-	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_RUN)/parasitics/$(corner).spef $(FLAT_WAY_RUN)/parasitics/$(corner).spef); do \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_WAY_NETLIST) \
+	  $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF) $(FLAT_WAY_SPEF))); do \
 	  [ -s $$file ] || { echo "flat timing: no $$file; run the sign-off of both levels first"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR) && rm -f $(FLAT_DIR)/*.txt
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
-	    PARTITION_SPEF=$(FLAT_WAY_RUN)/parasitics/$$corner.spef $(STAMP) $(FLAT_DIR)/flat_$${mode}_$${corner}.time \
+	  MODE=$$mode CORNER=$$corner TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
+	    PARTITION_SPEF=$(subst CORNER,$$corner,$(FLAT_WAY_SPEF)) $(STAMP) $(FLAT_DIR)/flat_$${mode}_$${corner}.time \
 	    $(TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  cat $(FLAT_DIR)/flat_$${mode}_$${corner}.txt 2>/dev/null || tail -5 $(FLAT_DIR)/flat_$${mode}_$${corner}.log; \
 	done; done; exit $$status

@@ -437,10 +437,12 @@ release = true
 [[fault]]
 name = "clock_period_600"
 build = "sed -i -f tests/cases/short_clock_period.sed constraints/keymatch.func.sdc"
-command = "make flat_timing FLAT_MODES=func FLAT_CORNERS=SS"
+command = """make flat_timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_NETLIST=build/keymatch/final.v \
+  FLAT_WAY_NETLIST=build/keymatch_way/final.v FLAT_TOP_SPEF=build/keymatch/final.spef \
+  FLAT_WAY_SPEF=build/keymatch_way/final.spef"""
 says = "func SS setup wns_ps -"
-needs = ["build/signoff/keymatch/layout/final.v", "build/signoff/keymatch/parasitics/SS.spef",
-  "build/signoff/keymatch_way/layout/final.v", "build/signoff/keymatch_way/parasitics/SS.spef"]
+needs = ["build/keymatch/final.v", "build/keymatch/final.spef", "build/keymatch_way/final.v",
+  "build/keymatch_way/final.spef"]
 release = true
 
 [[fault]]
