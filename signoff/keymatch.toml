@@ -464,7 +464,7 @@ release = true
 name = "final_gate_inverted"
 build = "sed -i -f tests/cases/final_gate_inverted.sed build/keymatch/final.v"
 command = "make -o build/keymatch/final.v top_final_equivalence"
-says = "Verdict: NOT-EQUIVALENT"
+says = "equivalence: keymatch final netlist differs from its RTL"
 needs = ["build/keymatch/final.v"]
 release = true
 

@@ -127,6 +127,6 @@ release = true
 name = "final_port_inverted"
 build = "sed -i -f tests/cases/final_port_inverted.sed build/keymatch_way/final.v"
 command = "make -o build/keymatch_way/final.v way_final_equivalence"
-says = "Verdict: NOT-EQUIVALENT"
+says = "equivalence: keymatch_way final netlist differs from its RTL"
 needs = ["build/keymatch_way/final.v"]
 release = true
