@@ -92,7 +92,8 @@ DROP_OUTPUTS = perl -0777 -pe 'for $$port (split " ", $$ENV{OUTPUTS}) { \
 # reference and off a copy of the netlist, where they stay as plain wires. Fill, tap and decap
 # instances have no pins and are dropped by the checker, which counts them in its verdict.
 # The last line gives the verdict in the project's words, from the checker's exit status (0 equal,
-# 1 a difference found, anything else no proof).
+# 1 a difference found, anything else no proof). It is put together from a variable, so that the
+# echoed recipe never holds the line itself.
 define prove_final_equal
 	@rm -rf $4/in $4/eqcheck_report.json $4/eqcheck.log && mkdir -p $4/in
 	TOP=$1 OUTPUTS="$6" $(DROP_OUTPUTS) $2 > $4/in/netlist.v
@@ -103,9 +104,8 @@ define prove_final_equal
 	$(call equivalence_job,$1,$4)
 	cd $$(realpath $4) && { $(STAMP) eqcheck.time $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -h "Verdict" eqcheck.log; cat eqcheck.time; \
-	  case $$status in 0) echo "equivalence: $1 final netlist equals its RTL";; \
-	    1) echo "equivalence: $1 final netlist differs from its RTL";; \
-	    *) echo "equivalence: $1 final netlist not proved";; esac; exit $$status; }
+	  case $$status in 0) verdict="equals its RTL";; 1) verdict="differs from its RTL";; \
+	    *) verdict="was not proved";; esac; echo "equivalence: $1 final netlist $$verdict"; exit $$status; }
 endef
 
 comma := ,
