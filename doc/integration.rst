@@ -1,7 +1,8 @@
 Key-match integration notes
 ===========================
 
-The key-match subsystem is handed over as one hardened block, ``keymatch``, that contains eight
+These notes describe release 1.0 (commit 6003ec3), whose views ``make handoff`` wrote in the
+release run. The key-match subsystem is handed over as one hardened block, ``keymatch``, that contains eight
 copies of the hardened partition ``keymatch_way``. These notes give what the chip needs to place,
 power, clock, time and test it. Ports and behaviour are specified in ``interface.rst``, test
 access in ``test.rst``, and the budgets behind the figures below in ``plan.rst``.

@@ -54,7 +54,8 @@ occur on both macro sizes. The target fails if the list does not give every bit 
 once, or if a run fails, times out, prints no pass line or puts its fault into other than one
 instance. It ends with one line.
 
-At commit c7f698d all 73 runs passed in 12 s (``BIST MACROS PASS 73 of 73``). To see the check
+At commit c7f698d all 73 runs passed in 12 s (``BIST MACROS PASS 73 of 73``), and in the
+release 1.0 run (commit 6003ec3) in 15 s. To see the check
 fail, we swapped the expected bits of macros 13 and 14:
 
 ::
@@ -88,7 +89,7 @@ top             ``scan_in[48 + i]``,                six chains of 734 flops
                 ``scan_out[48 + i]``, ``i`` 0..5
 ==============  ==================================  ==========================================
 
-The figures are those of the layout at the commit named in the README. Each partition's chains
+The figures are those of release 1.0 (commit 6003ec3). Each partition's chains
 are wired straight to top scan ports, through buffers and inverters that cancel, so all 54 chains
 shift in parallel and the longest sets the shift length, 734 cycles. The reset synchronizer's two flops and the
 ``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so they

@@ -193,9 +193,22 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - 36,483
      - `top_signoff.rst`_
+   * - 15
+     - 6003ec3
+     - both
+     - release 1.0: ``make -k release`` on a fresh clone, SIGNOFF PASS under the release bars at both levels, every own check
+     - +25.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - --
+     - 36,483
+     - `release_1_0.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _way_signoff.rst: way_signoff.rst
 .. _top_signoff.rst: top_signoff.rst
 .. _top_global_route.rst: top_global_route.rst
+.. _release_1_0.rst: release_1_0.rst

@@ -15,12 +15,18 @@ The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictur
 
 ## Status
 
-The RTL is frozen at commit f7f6e40. Both levels are signed off. The whole sign-off runs of the
-partition `keymatch_way` and of the top `keymatch` with its eight copies at commit 29af900 gave
-SIGNOFF PASS with the locked outline goals, and their figures are in `runs/signoff.csv`. The
-table's figures come from those runs and from the own checks on the same layouts. One target of
-the requirements is missed and stands in `signoff/pending`: updates confined to one way. Figures
-marked as estimates rest on the macros' typical-only timing view or on an activity estimate.
+**Release 1.0 is commit 6003ec3.** `make -k release` on a fresh clone of it (73 minutes, exit 0)
+built both levels to GDS and gave SIGNOFF PASS under the release bars at the partition
+`keymatch_way` (30 checks, 8 release faults) and at the top `keymatch` with its eight copies
+(31 checks, 9 release faults). Every own check, flat timing, both final equivalence proofs, the
+BIST of every macro and the hand-off passed (runs/release_1_0.rst). The figures below are that
+run's, and equal those recorded in `runs/signoff.csv`. The RTL is frozen at commit f7f6e40.
+
+One target of the requirements is missed and stands in `signoff/pending`: updates confined to
+one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
+activity estimate. Commits after 6003ec3 change the equivalence recipe's result line and the two
+equivalence faults that match it (`make final_equivalence` passes with them), and the documents; the release
+faults have not been run again on them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,11 +64,15 @@ marked as estimates rest on the macros' typical-only timing view or on an activi
   (tools/tools.mk). Sign-off's own `equiv` check passes on the top without that setting.
 - No ATPG patterns have been generated; doc/test.rst gives the scan set-up and what the patterns
   for the logic around the macros must do.
-- Sign-off's deck checks a fifth of the top's windows in each run, so each whole run checks 518
-  of 2,590. Earlier draws on the previous layout do not count for this one; the rest of the top
-  has not been checked by the deck.
-- The hold margins are thin: top +4.7 ps at FF, and +4.7 ps flat. The macros have a typical-only timing view, so
-  every slack through a macro is an estimate.
+- Sign-off's deck checks a fifth of each level's windows in a run (partition 51 of 252, top 518
+  of 2,590). The rest of this layout has not been checked by the deck, and the 18 rules that
+  stock blocks break too are not judged.
+- The hold margins are thin: top +4.7 ps at FF, and +4.7 ps flat. The macros have a typical-only
+  timing view, so every slack through a macro is an estimate.
+
+Not checked at all: antenna rules (the kit has none), electromigration, dynamic IR drop and
+crosstalk (no tool here runs them), the macros' own layouts (black boxes, checked at their pins),
+at-speed capture timing, and ATPG.
 
 ## Using the repository
 
