@@ -11,45 +11,59 @@ dates, and each fault lists under ``needs`` the built files of over 1 MB that it
 
 ``signoff run signoff/keymatch_way.toml --release --only faults`` is refused ("a release runs every
 check: drop --only"), and release faults run only under ``--release``, so they run in whole
-release runs. The lines below are those of the release 1.0 run (commit 6003ec3,
-``release_1_0.rst``), in which every fault was caught: 8 of 8 at the partition (34 s) and 9 of 9
-at the top (895 s).
+release runs. The lines and times below are those of the release runs at commit 02645ae::
+
+    signoff run signoff/keymatch_way.toml --release -j 4 --out build/signoff/faults_way2
+    signoff run signoff/keymatch.toml --release -j 4 --out build/signoff/faults_top2
+
+    SIGNOFF PASS keymatch_way: 30 passed    faults  8 of 8 items passed, 695 s   (run 22 min)
+    SIGNOFF PASS keymatch: 31 passed        faults  9 of 9 items passed, 1496 s  (run 94 min)
+
+Release 1.0 (commit 6003ec3, ``release_1_0.rst``) also caught all 17, with the checker's own
+verdict line for the two equivalence faults.
 
 Faults
 ------
 
-==============================  ===================  =============================================
-Fault                           Check                Line printed on the planted copy
-==============================  ===================  =============================================
-scan_chain_inversion_flipped    scan shift (way)     ``chain on scan_out[2], cycle``
-sram_gate_open_in_shift         scan shift (way)     ``SCAN SHIFT FAIL``
-partition_reset_tied_high       four-state reset     ``key_ready did not rise within 300 edges of
-                                (way netlist)        the release``
-sram_read_late                  SRAM slack           ``FAIL func   out of a macro``
-sram_clock_cut                  SRAM slack           ``untimed g_stage[0].u_segment.g_bank[0]
-                                                     .u_bank.u_macro/rd_out[0]``
-bank_rotated                    way floorplan        ``is R90, not MY``
-final_stage_negative_slack      stage slack (way)    ``setup_wns_ps -5.0, not listed as
-                                                     keymatch_way_flow_slack``
-final_port_inverted             final equivalence    ``Verdict: NOT-EQUIVALENT``
-                                (way)
-top_chain_inversion_flipped     scan shift (top)     ``chain on scan_out[48], cycle``
-bist_done_without_reset         four-state reset     ``RESET XCHECK FAIL``
-                                (RTL)
-partition_all_slvt              SLVT share           ``FAIL both levels``
-clock_period_600                flat timing          ``func SS setup wns_ps -``
-partition_moved                 top floorplan        ``is R0 in the south row``
-router_short                    router DRC (top)     ``has 1 router violations, not listed as
-                                                     keymatch_flow_drc``
-final_gate_inverted             final equivalence    ``Verdict: NOT-EQUIVALENT``
-                                (top)
-feed_strap_moved                feed points          ``differs from build/keymatch/reports/
-                                                     power_sources.toml: VDD 16 missing, 16 extra``
-idle_window_running_bist        idle power           ``FAIL standard cells at SS``
-==============================  ===================  =============================================
+Each command is the make target below, with ``-o`` on the planted file and, for flat timing, the
+flow's final netlists and parasitics (``FLAT_MODES=func FLAT_CORNERS=SS``). The time is that of
+the command on the planted copy.
 
-A copy takes most of a fault's time: the project is over 3 GB, and each copy holds every built
-file of up to 1 MB.
+============================  ======================  ==========================================  =====
+Fault                         Make target             Line printed on the planted copy            Time
+============================  ======================  ==========================================  =====
+scan_chain_inversion_flipped  scan_shift_way          ``chain on scan_out[2], cycle``             1 s
+sram_gate_open_in_shift       scan_shift_way          ``SCAN SHIFT FAIL``                         1 s
+partition_reset_tied_high     reset_xcheck_way        ``key_ready did not rise within 300 edges   1 s
+                                                      of the release``
+sram_read_late                sram_slack              ``FAIL func   out of a macro``              17 s
+sram_clock_cut                sram_slack              ``untimed g_stage[0].u_segment.g_bank[0]    17 s
+                                                      .u_bank.u_macro/rd_out[0]``
+bank_rotated                  way_check               ``is R90, not MY``                          1 s
+final_stage_negative_slack    stage_slack_way         ``setup_wns_ps -5.0, not listed as          <1 s
+                                                      keymatch_way_flow_slack``
+final_port_inverted           way_final_equivalence   ``equivalence: keymatch_way final netlist   3 s
+                                                      differs from its RTL``
+top_chain_inversion_flipped   scan_shift_top          ``chain on scan_out[48], cycle``            1 s
+bist_done_without_reset       reset_xcheck_rtl        ``RESET XCHECK FAIL``                       <1 s
+partition_all_slvt            slvt_share              ``FAIL both levels``                        7 s
+clock_period_600              flat_timing             ``func SS setup wns_ps -``                  63 s
+partition_moved               top_check               ``is R0 in the south row``                  3 s
+router_short                  router_drc_top          ``has 1 router violations, not listed as    <1 s
+                                                      keymatch_flow_drc``
+final_gate_inverted           top_final_equivalence   ``equivalence: keymatch final netlist       3 s
+                                                      differs from its RTL``
+feed_strap_moved              top_feed_points         ``differs from build/keymatch/reports/      <1 s
+                                                      power_sources.toml: VDD 16 missing, 16
+                                                      extra``
+idle_window_running_bist      idle_power              ``FAIL standard cells at SS``               378 s
+============================  ======================  ==========================================  =====
+
+The first eight are the partition's, the rest the top's. Whole lines on the planted copies
+include ``FAIL both levels 142901 cells, 106528 SLVT, 74.5 % against 32 %``, ``func SS setup
+wns_ps -21.0`` (+19.0 on the clean copy) and ``FAIL standard cells at SS: load 103.945 mW, idle
+79.590 mW, 76.6 % against 15 %`` (3.1% on the clean copy). A copy takes most of a fault's time:
+the project is over 3 GB, and each copy holds every built file of up to 1 MB.
 
 First runs
 ----------
@@ -71,10 +85,10 @@ stage slack fault likewise read the top's summary while the partition was releas
 was built, and each level now has its own slack and router targets (commit f83c4e5).
 
 After the release, the two equivalence faults were changed to match a result line of the
-project's own (commits 8b53033, 5b7c4c0, 02645ae), so that a reference that fails to build cannot
-pass for a caught fault. A partition run with the first version failed on its clean copy, because
-make's echo of the recipe printed the line; the line is now built from a variable. These versions
-have not been through a whole release run.
+project's own (commits 8b53033, 5b7c4c0, 02645ae), so that the configuration quotes no message of
+the checker. A partition run with the first version failed on its clean copy, because make's echo
+of the recipe printed the line; the line is now built from a variable, and both runs above passed
+with it.
 
 Feed points
 -----------
