@@ -41,7 +41,7 @@ Own checks
     func SS setup wns_ps 21.2   func FF hold wns_ps 4.7
     bist SS setup wns_ps 21.4   bist FF hold wns_ps 4.7
     shift FF hold wns_ps 13.4
-    Verdict: EQUIVALENT (partition, top)
+    equivalence: keymatch_way and keymatch final netlists equal their RTL
     BIST MACROS PASS 73 of 73 in 15 s
 
 ``make handoff`` wrote the 13 files of the partition and the 14 of the top that

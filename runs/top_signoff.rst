@@ -223,7 +223,7 @@ The same command on a clean clone of ecfe96b ended with exit 0 after 50 minutes:
     pass standard cells at SS: load 105.585 mW, idle 3.256 mW, 3.1 % against 15 %
     pass func / bist   out of a macro       26.9 ps
     func SS setup +5.4   func FF hold +2.4   bist FF hold +2.3   shift FF hold +17.7
-    Verdict: EQUIVALENT (partition, top)
+    equivalence: keymatch_way and keymatch final netlists equal their RTL
 
 This is the design's sign-off as the requirements define it: one clean run of ``make signoff``
 with SIGNOFF PASS at every level and every own check passing.

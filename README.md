@@ -25,8 +25,9 @@ run's, and equal those recorded in `runs/signoff.csv`. The RTL is frozen at comm
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
 one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
 activity estimate. Commits after 6003ec3 change the equivalence recipe's result line and the two
-equivalence faults that match it (`make final_equivalence` passes with them), and the documents; the release
-faults have not been run again on them.
+equivalence faults that match it, and the documents. Release sign-off runs of both levels at
+commit 02645ae passed with every fault caught (runs/own_check_faults.rst); the rest of
+`make release` has not been repeated there.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
