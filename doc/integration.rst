@@ -80,7 +80,7 @@ mesh (2.0 um wide at a 10 um pitch), which expect flip-chip bumps of 16 um, 40 u
 and staggered by 20 um between the rails, 144 bumps per rail. ``keymatch_bumps.txt`` gives each
 bump's rail, centre and pad size in the block's coordinates, and the chip's bump plan must place a
 bump of that rail at each. Sign-off's IR analysis feeds each bump at four points on its pad
-(``[power]`` sources in ``signoff/keymatch.toml``).
+(``[power]`` sources in ``signoff/keymatch.setup.toml``).
 
 ==================================  ===================================================
 Figure                              Value
@@ -122,7 +122,7 @@ Port timing
 
 Every input is driven by a BUFx4_ASAP7_75t_R cell and every output loads 4 fF, and delays count
 from the mean clock arrival. The figures are those of the SDCs of each mode, and the
-``[[timing.port]]`` entries of ``signoff/keymatch.toml`` and ``signoff/keymatch_way.toml`` hold
+``[[timing.port]]`` entries of ``signoff/keymatch.setup.toml`` and ``signoff/keymatch_way.toml`` hold
 sign-off to them.
 
 ================  ======================================  ==========  ===========  ===========

@@ -81,7 +81,7 @@ $(TOP_DIR)/reports/6_detail.ir.txt: $(TOP_DIR)/6_detail.odb $(TOP_SCRIPTS)/ir.tc
 # FEED POINTS
 # Sign-off's IR feed points in the top's configuration are derived from the pads and M9 straps
 # that the grid stage writes with its database. The check fails once they no longer agree.
-TOP_FEED_CONFIG ?= signoff/keymatch.toml
+TOP_FEED_CONFIG ?= signoff/keymatch.setup.toml
 TOP_FEED_FILES = $(TOP_DIR)/reports/power_sources.toml $(TOP_DIR)/reports/bumps.txt
 $(TOP_FEED_FILES): $(TOP_DIR)/2_pdn.odb
 
