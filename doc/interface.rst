@@ -8,7 +8,8 @@ There is one clock, ``clk``, and one reset, ``rst_n``. The number of ways is the
 ``WAYS`` (default 8, range 5 to 8).
 
 This note is written so that a testbench can be built from it. Every number that a check needs
-is given here once.
+is given here once. It describes release 1.1. Release 1.0 is the same except that it has no
+``WAY_ENABLE`` register (see Way enable).
 
 Top-level ports
 ---------------
@@ -78,7 +79,8 @@ Result field            Lookup result
 ``res_data``            0
 ======================  ===========================================================================
 
-Where several entries match, the lowest way wins, and within a way slot 0 wins. A lookup with
+Where several entries match, the lowest way in service wins (see Way enable), and within a way
+slot 0 wins. A lookup with
 ``L`` above 64 is hashed like any other but never matches, because no entry longer than 64
 bytes can be inserted, so it is answered as a miss.
 
@@ -170,7 +172,8 @@ The fields of a refused command are computed as if it were accepted, except ``re
 Code    Status         Cause (checked in this order)
 ======  =============  =======================================================================
 2       BAD_OPCODE     opcode 8 to 15
-3       BAD_WAY        insert, delete, metadata write or read entry with way ``>= WAYS``
+3       BAD_WAY        insert, delete, metadata write or read entry with way ``>= WAYS``;
+                       insert for a way out of service (release 1.1)
 4       BAD_LENGTH     insert with an argument of 0 or above 64
 5       BAD_ADDRESS    register read of an unlisted address; register write of an unlisted or
                        read-only address
@@ -202,6 +205,8 @@ Addr     Name            Access  Reset      Content
 0x05     REFUSED         ro      0          inserts, deletes and metadata writes refused
                                             as BUSY
 0x06     SCRATCH         rw      0          free for software
+0x07     WAY_ENABLE      rw      see below  bit ``w``: way ``w`` is in service (release 1.1);
+                                            bits 31..``WAYS`` read 0 and ignore writes
 0x08     BIST_FAIL0      ro      0          fail bits 31..0
 0x09     BIST_FAIL1      ro      0          fail bits 63..32
 0x0A     BIST_FAIL2      ro      0          fail bits 71..64 in bits 7..0
@@ -214,9 +219,44 @@ write. The BIST state is the exception, and a read reports it as of its own acce
 BIST). A register write that sets CONTROL bit 1 clears the counters after counting every
 earlier result, and a write that changes bit 0 applies from the next result onward.
 
+``WAY_ENABLE`` resets to a 1 in every bit below ``WAYS`` (0xFF at ``WAYS`` = 8). Release 1.0
+refuses both register commands at address 0x07 with BAD_ADDRESS.
+
 Fail bit ``9w + m`` belongs to macro ``m`` of way ``w``: ``m`` = 0 is the fingerprint bank and
 ``m`` = ``1 + 2k + s`` the segment bank of stage ``k`` (0 to 3) and slot ``s``. Bits of ways
 at or above ``WAYS`` read 0.
+
+Way enable
+----------
+
+Release 1.1 lets software take ways out of service, for example a way whose macro failed BIST.
+Way ``w`` is in service while bit ``w`` of ``WAY_ENABLE`` is set. Only ways below ``WAYS`` can be
+in or out of service.
+
+* A lookup ignores every match in a way out of service. The lowest matching way in service wins,
+  and a lookup whose only matches lie in ways out of service is a miss (``res_index`` as for any
+  miss). LOOKUPS and HITS count such results as they would count any lookup.
+* An insert for a way out of service is refused with BAD_WAY. The check sits in the existing
+  order, after BAD_OPCODE and before BAD_LENGTH, so an insert with a bad opcode or a bad length
+  is refused as it was.
+* Deletes, metadata writes and read entries for a way out of service are served as before, so
+  that software can empty or inspect the way before it returns to service. None of them can make
+  a key findable, so a way that is emptied while out of service gives no stale hit when its bit
+  is set again.
+* A command for a way at or above ``WAYS`` stays BAD_WAY, read entry included, whatever the
+  register's upper bits.
+* A refused insert is a free slot for every way in the pending rule (see Updates and their
+  ordering), as any refused command is.
+
+A register write to ``WAY_ENABLE`` applies to every beat accepted after the write's beat and to
+none accepted before it, for lookups and for refusals alike. A lookup accepted on the edge just
+before the write sees the old value, and one accepted on the edge just after it sees the new
+value. A register read returns the value after every earlier register write, as for any
+register.
+
+Reset sets every bit below ``WAYS``. BIST tests and clears every macro of every way whatever the
+register holds, and leaves the register unchanged. A way out of service keeps its clock and its
+traffic, so the register does not change power.
 
 Updates and their ordering
 --------------------------
@@ -343,6 +383,14 @@ Metadata write on a bucket with a pending update    the write replaces the whole
 Read entry after an update on that bucket           sees the update
 Two matching entries                                lowest way, then slot 0
 Command to way ``>= WAYS``                          refused, BAD_WAY
+Insert for a way out of service                     refused, BAD_WAY (release 1.1)
+Delete or read entry for a way out of service       served (release 1.1)
+Metadata write for a way out of service             served (release 1.1)
+Matches in a way out of service and a higher one    the higher way wins if in service (release
+                                                    1.1)
+Lookup matching only ways out of service            a miss (release 1.1)
+WAY_ENABLE write among lookups                      beats after the write see the new value,
+                                                    beats before it the old one (release 1.1)
 Insert with length 0 or above 64                    refused, BAD_LENGTH
 Lookup with ``key_len`` above 64                    a miss
 Opcode 8 to 15                                      refused, BAD_OPCODE
