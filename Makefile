@@ -8,6 +8,7 @@ include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
+include eco/eco.mk
 include tb/bist_macros.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
