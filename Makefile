@@ -8,6 +8,7 @@ include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
+include scripts/drc_draws.mk
 include eco/eco.mk
 include tb/bist_macros.mk
 
@@ -25,6 +26,7 @@ help:
 	@echo "make signoff       every level from a clean build, sign-off and the own checks"
 	@echo "make release       the sign-off under the release bars, BIST of every macro and the hand-off"
 	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
+	@echo "make drc_draws     DRC of four more window draws at each level, compared with the whole runs"
 .PHONY: help
 
 # FUNCTION

@@ -1,0 +1,1 @@
+/^  "drc": {$/,/"status"/s/"status": "pass"/"status": "fail"/
