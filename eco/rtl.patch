@@ -65,7 +65,7 @@
    end
 --- a/rtl/keymatch_command.sv
 +++ b/rtl/keymatch_command.sv
-@@ -139,13 +139,59 @@
+@@ -139,12 +139,58 @@
    assign decode_opcode = decode_tag[15:12];
    assign decode_accepted = decode_status == STATUS_OK;
  
@@ -115,19 +115,17 @@
 +    end
 +  end
 +
-+  // Lookups in the BIST window and refused commands reach no way. A way is woken for an insert
-+  // that it then refuses, which costs nothing but the wake.
++  // Lookups in the BIST window and refused commands reach no way. A way's own bit of the copy
++  // gates its inserts, which is the refusal above without the select on the way field.
    assign lookup_next = decode_valid & !decode_command & !decode_squash;
    assign bist_next = decode_valid & decode_command & decode_accepted & (decode_opcode == OP_BIST);
  
    for (genvar w = 0; w < WAYS; w++) begin : target
 -    assign update_next[w] = decode_valid & decode_way_command & decode_accepted & (decode_tag[11:9] == 3'(w));
--    assign wake_next[w] = lookup_next | update_next[w] | bist_next;
-+    assign update_next[w] = decode_valid & decode_way_command & decode_accepted & !out_of_service & (decode_tag[11:9] == 3'(w));
-+    assign wake_next[w] = lookup_next | (decode_valid & decode_way_command & decode_accepted & (decode_tag[11:9] == 3'(w))) | bist_next;
++    assign update_next[w] = decode_valid & decode_way_command & decode_accepted & (decode_tag[11:9] == 3'(w)) & (way_enable[w] | (decode_opcode != OP_INSERT));
+     assign wake_next[w] = lookup_next | update_next[w] | bist_next;
    end
  
-   // Opcodes 1 to 4 map onto the way's command codes 0 to 3.
 @@ -180,7 +226,7 @@
    always_ff @(posedge stage_clk) begin
      stage_command <= decode_command;
