@@ -237,8 +237,8 @@ in or out of service.
   and a lookup whose only matches lie in ways out of service is a miss (``res_index`` as for any
   miss). LOOKUPS and HITS count such results as they would count any lookup.
 * An insert for a way out of service is refused with BAD_WAY. The check sits in the existing
-  order, after BAD_OPCODE and before BAD_LENGTH, so an insert with a bad opcode or a bad length
-  is refused as it was.
+  order, after BAD_OPCODE and before BAD_LENGTH, so such an insert with a bad length is refused
+  as BAD_WAY.
 * Deletes, metadata writes and read entries for a way out of service are served as before, so
   that software can empty or inspect the way before it returns to service. None of them can make
   a key findable, so a way that is emptied while out of service gives no stale hit when its bit

@@ -106,3 +106,30 @@ eco_frozen_check: $(ECO_DIR)/edits.tcl
 	  && echo "pass  $(ECO_REMOVED) names the $$(grep -c '^  "' $(ECO_REMOVED)) cells that the patch removes" \
 	  || { echo "FAIL  $(ECO_REMOVED) differs from the plan's list; run make eco_frozen_list"; exit 1; }
 .PHONY: eco_frozen_list eco_frozen_check
+
+# EQUIVALENCE
+# The patched top's final netlist against the patched RTL, the partition kept as a black box as
+# at release 1.0.
+ECO_FINAL_NETLIST ?= $(ECO_DIR)/final.v
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+
+eco_equivalence: $(ECO_FINAL_NETLIST) $(ECO_SRC)/patched
+	$(call prove_final_equal,keymatch,$<,$(ECO_TOP_SOURCES),$(EQUIVALENCE_DIR)/eco,keymatch_way,scan_out)
+.PHONY: eco_equivalence
+
+# SMALLER WAYS
+# At WAYS = 8 the way field has no value at or above WAYS. The patched bench's way_enable test runs
+# at WAYS = 5 too, where commands for ways 5 to 7 must stay BAD_WAY whatever WAY_ENABLE holds.
+ECO_SMALL_WAYS = 5
+ECO_SMALL_DIR = $(BUILD)/eco/ways_$(ECO_SMALL_WAYS)
+
+eco_small_ways: $(ECO_SRC)/patched
+	@rm -rf $(ECO_SMALL_DIR) && mkdir -p $(ECO_SMALL_DIR)
+	{ echo "+define+KEYMATCH_WAYS=$(ECO_SMALL_WAYS)"; sed -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f; \
+	  echo "+test=way_enable"; echo "+seed=21"; } > $(ECO_SMALL_DIR)/files.f
+	@timeout 600 $(call simulate_cells,$(ECO_SMALL_DIR)/files.f,keymatch_tb,1,$(ECO_SMALL_DIR)/run.log); status=$$?; \
+	  grep -E "^WAYS" $(ECO_SMALL_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(ECO_SMALL_DIR)/run.log; then \
+	    tail -20 $(ECO_SMALL_DIR)/run.log; echo "FAIL  way_enable test at WAYS = $(ECO_SMALL_WAYS)"; exit 1; fi; \
+	  echo "pass  way_enable test at WAYS = $(ECO_SMALL_WAYS)"
+.PHONY: eco_small_ways

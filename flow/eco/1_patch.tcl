@@ -116,11 +116,11 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc neighbour_places {inst} {
+proc neighbour_places {inst {widest 24}} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $widest} {
       continue
     }
     foreach other [$net getITerms] {
@@ -141,11 +141,12 @@ proc move_to_mean {inst places} {
   $inst setPlacementStatus PLACED
 }
 
+# A cell that meets only wide nets takes their places too, once nothing else is left.
 set waiting $added
-for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
+for {set pass 0} {$pass < 30 && [llength $waiting] > 0} {incr pass} {
   set still {}
   foreach inst $waiting {
-    set places [neighbour_places $inst]
+    set places [neighbour_places $inst [expr {$pass < 20 ? 24 : 1000000}]]
     if {[llength $places] == 0} {
       lappend still $inst
     } else {
@@ -162,7 +163,10 @@ if {[llength $waiting] > 0} {
 # of all its neighbours, new ones included, which spreads the chain along its path.
 for {set pass 0} {$pass < 10} {incr pass} {
   foreach inst $added {
-    move_to_mean $inst [neighbour_places $inst]
+    set places [neighbour_places $inst]
+    if {[llength $places] > 0} {
+      move_to_mean $inst $places
+    }
   }
 }
 

@@ -18,7 +18,9 @@ import fnmatch
 import gzip
 import hashlib
 import random
+import multiprocessing
 import re
+import subprocess
 import sys
 
 BUFFERS = re.compile(r"^(BUF|HB\d)")
@@ -106,6 +108,9 @@ def input_groups(function, inputs):
 
 
 VECTORS = 1 << 17
+PROVER_JOBS = 8
+PROVER_SECONDS = 60
+CANDIDATES = 6
 MASK = (1 << VECTORS) - 1
 # A signal that is 1 (or 0) in fewer of the random vectors than this is told apart by structure.
 RARE = 64
@@ -117,7 +122,8 @@ def leaf_value(leaf):
 
 
 def read_functions(paths):
-    """Output pin functions of every cell in the Liberty files, as Python expressions."""
+    """Output pin functions of every cell in the Liberty files: each a Python expression for the
+    vectors, and Liberty's own text for the prover."""
     functions = collections.defaultdict(dict)
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -136,6 +142,7 @@ def read_functions(paths):
                 if found and cell and pin:
                     expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[cell][pin] = compile(expression, f"{cell}/{pin}", "eval")
+                    functions[cell][pin + "/text"] = found.group(1)
     return functions
 
 
@@ -230,6 +237,127 @@ class Signer:
         return self.memo[net]
 
 
+def liberty_to_smt(text, inputs):
+    """Liberty's function text (!, *, +, ^ and brackets) as an SMT-LIB Boolean term."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        terms = [both()]
+        while peek() == "+":
+            take()
+            terms.append(both())
+        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+    def both():
+        terms = [exclusive()]
+        while peek() == "*":
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+
+    def exclusive():
+        term = single()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {single()})"
+        return term
+
+    def single():
+        token = take()
+        if token == "!":
+            return f"(not {single()})"
+        if token == "(":
+            term = either()
+            take()
+            return term
+        return inputs[token]
+
+    return either()
+
+
+class Prover:
+    """Proves two nets equal, each over its own netlist's cone, with leaves of the same name
+    taken as the same signal. A difference, a time-out or any other answer counts as unequal."""
+
+    def __init__(self, functions, seconds):
+        self.functions = functions
+        self.seconds = seconds
+
+    def cone(self, netlist, net, tag, lines, leaves, names):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in names:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            leaf = None
+            if driver is None:
+                leaf = ("undriven", current)
+            elif driver[0] == "port":
+                leaf = ("port", driver[1])
+            elif netlist.cells[driver[1]]["kind"] != "gate":
+                leaf = (netlist.cells[driver[1]]["kind"], SUFFIX.sub("", driver[1]), driver[2])
+            if leaf is not None:
+                name = "leaf_" + hashlib.sha1(repr(leaf).encode()).hexdigest()[:16]
+                leaves.add(name)
+                names[(tag, current)] = name
+                stack.pop()
+                continue
+            cell, pin = driver[1], driver[2]
+            function = base_function(netlist.cells[cell]["master"])
+            if function.startswith("TIEHI") or function.startswith("TIELO"):
+                names[(tag, current)] = "true" if function.startswith("TIEHI") else "false"
+                stack.pop()
+                continue
+            inputs = {p: n for p, (d, n) in netlist.pins[cell].items() if d == "in"}
+            pending = [n for n in inputs.values() if (tag, n) not in names]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            name = f"{tag}_{len(names)}"
+            text = self.functions[netlist.cells[cell]["master"]][pin + "/text"]
+            lines.append(f"(define-fun {name} () Bool "
+                         f"{liberty_to_smt(text, {p: names[(tag, n)] for p, n in inputs.items()})})")
+            names[(tag, current)] = name
+        return names[(tag, net)]
+
+    def query(self, left, left_net, right, right_net):
+        lines, leaves, names = [], set(), {}
+        a = self.cone(left, left_net, "a", lines, leaves, names)
+        b = self.cone(right, right_net, "b", lines, leaves, names)
+        declarations = [f"(declare-const {leaf} Bool)" for leaf in sorted(leaves)]
+        return "\n".join(declarations + lines + [f"(assert (not (= {a} {b})))", "(check-sat)", ""])
+
+    def equal(self, *pair):
+        return prove((self.query(*pair), self.seconds))
+
+    def equal_all(self, pairs):
+        """pairs: (left netlist, left net, right netlist, right net); one answer each."""
+        jobs = [(self.query(*pair), self.seconds) for pair in pairs]
+        with multiprocessing.Pool(PROVER_JOBS) as pool:
+            return pool.map(prove, jobs, chunksize=16)
+
+
+def prove(job):
+    query, seconds = job
+    try:
+        answer = subprocess.run(["z3", f"-T:{seconds}", "-in"], input=query, capture_output=True,
+                                text=True, timeout=seconds + 30).stdout.strip()
+    except subprocess.TimeoutExpired:
+        return False
+    return answer == "unsat"
+
+
 def endpoints(netlist):
     """Every input pin of a register or partition, and every output port, with its net."""
     for name, cell in netlist.cells.items():
@@ -261,21 +389,24 @@ def main():
     old = Signer(release, table, functions)
     new = Signer(patched, table, functions)
 
-    # Release nets by signature. A net driven by a cell is preferred to a port's own net, and an
-    # unbuffered one to a buffered copy.
+    # Release nets by signature, best first: a register's or partition's own output, then a gate's,
+    # then a buffered copy, then a port's own net.
     def preference(net):
         driver = release.drivers.get(net)
         if driver is None or driver[0] == "port":
-            return 2
+            return 3
+        kind = release.cells[driver[1]]["kind"]
+        if kind != "gate":
+            return 0
         if BUFFERS.match(base_function(release.cells[driver[1]]["master"])):
-            return 1
-        return 0
+            return 2
+        return 1
 
-    existing = {}
+    existing = collections.defaultdict(list)
     for net in release.drivers:
-        signature = old.net(net)
-        if signature not in existing or preference(net) < preference(existing[signature]):
-            existing[signature] = net
+        existing[old.net(net)].append(net)
+    for nets in existing.values():
+        nets.sort(key=lambda net: (preference(net), net))
 
     # CHANGED ENDPOINTS
     # Release cells are found by their own names; registers by name without synthesis's suffix.
@@ -320,6 +451,9 @@ def main():
     def differs(release_net, patched_net):
         return old.value(release_net) != new.value(patched_net) or reaches_new(patched_net)
 
+    prover = Prover(functions, PROVER_SECONDS)
+    to_prove = []
+
     changed = []
     added_registers = []
     for (kind, name, pin), net in endpoints(patched):
@@ -331,6 +465,8 @@ def main():
                 sys.exit(f"plan: port {name} is not in the released top")
             if differs(target[1], net):
                 changed.append((kind, name, pin, net))
+            else:
+                to_prove.append(((kind, name, pin, net), target[1]))
             continue
         cell = release_cell(kind, name)
         if cell is None:
@@ -345,6 +481,15 @@ def main():
             sys.exit(f"plan: {cell} has no pin {pin} in the released top")
         if differs(release_pin[1], net):
             changed.append((kind, name, pin, net))
+        else:
+            to_prove.append(((kind, name, pin, net), release_pin[1]))
+
+    # Equal values leave the function open where it differs only in rare cases, so each such
+    # endpoint is proved equal too, and counts as changed where it is not.
+    answers = prover.equal_all([(release, old_net, patched, endpoint[3]) for endpoint, old_net in to_prove])
+    unproved = [endpoint for (endpoint, _), proved in zip(to_prove, answers) if not proved]
+    changed.extend(unproved)
+    print(f"plan: {len(to_prove)} endpoints of equal value, {len(unproved)} of them not proved equal")
 
     gone = [reg for key, reg in release.registers.items()
             if key not in {SUFFIX.sub("", n) for n in patched.registers.values()}]
@@ -372,12 +517,19 @@ def main():
         return outputs_made[cell]
 
     joined = set()
+    refused = []
 
+    # A released net of the same signature is used only once it is proved equal. The first few
+    # candidates are tried in turn.
     def release_net(net):
-        signature = new.net(net)
-        if signature in existing:
-            joined.add(existing[signature])
-            return existing[signature]
+        if net in carried:
+            return carried[net]
+        for candidate in existing.get(new.net(net), [])[:CANDIDATES]:
+            if prover.equal(release, candidate, patched, net):
+                joined.add(candidate)
+                carried[net] = candidate
+                return candidate
+            refused.append(candidate)
         if net in carried:
             return carried[net]
         driver = patched.drivers.get(net)
@@ -506,6 +658,7 @@ def main():
             out.write(f"  \"{cell}\",\n")
         out.write("]\n")
 
+    print(f"plan: {len(refused)} released nets of equal value were not proved equal and not used")
     print(f"plan: {len(changed)} changed endpoints ({len(added_registers)} new registers), "
           f"{len(cells_made)} cells and {len(nets_made)} nets added, {len(removed)} cells removed")
 
