@@ -196,13 +196,18 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# A routed layout's wires are read path by path.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend above "[$net getName] on [$layer getName]" }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      if {[$layer getRoutingLevel] > $limit} { lappend above "[$net getName] on [$layer getName]" }
+    }
   }
 }
 verdict layers [expr {$setting <= $limit && [llength $above] == 0}] \
