@@ -4,12 +4,12 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include eco/eco.mk
 include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
 include scripts/drc_draws.mk
-include eco/eco.mk
 include tb/bist_macros.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -23,7 +23,7 @@ help:
 	@echo "make checks        floorplan, scan, feed point, slack and router checks of the flow"
 	@echo "make model         model checks of the update protocol"
 	@echo "make bist_macros   BIST of the RTL top with a stuck bit in each macro in turn"
-	@echo "make signoff       every level from a clean build, sign-off and the own checks"
+	@echo "make signoff       every level and the ECO from a clean build, sign-off and the own checks"
 	@echo "make release       the sign-off under the release bars, BIST of every macro and the hand-off"
 	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
 	@echo "make drc_draws     DRC of four more window draws at each level, compared with the whole runs"
@@ -72,8 +72,13 @@ router_drc_top:
 .PHONY: checks stage_slack stage_slack_way stage_slack_top router_drc router_drc_way router_drc_top
 
 # CONTINUOUS INTEGRATION
-ci: function place early checks final_equivalence bist_macros
-.PHONY: ci
+# Release 1.0's flow, then the way enable ECO on its routed top through detailed routing, with its
+# function checks, equivalence and flow checks.
+ci: function place early checks final_equivalence bist_macros eco_ci
+eco_ci: function_eco eco_final eco_equivalence eco_checks
+function_eco:
+	signoff run signoff/keymatch-way_enable.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_eco
+.PHONY: ci eco_ci function_eco
 
 # PICTURES
 # The committed pictures in doc/ are made here from the final layouts.
@@ -96,23 +101,28 @@ pictures: doc/layout_way.png doc/layout_top.png
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command at both levels (the partition
 # first, since the top's levels check reads its run), the project's own checks, flat timing (on the
-# two runs' netlists and parasitics) and final-netlist equivalence. Run with -k to see every
+# two runs' netlists and parasitics) and final-netlist equivalence. The way enable ECO follows on
+# release 1.0's routed top, with its own configuration and the same checks. Run with -k to see every
 # failure; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff_way: way_route
 	signoff run signoff/keymatch_way.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch_way
 signoff_top: top_route signoff_way
 	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch
-signoff: signoff_way signoff_top own_checks flat_timing final_equivalence
+signoff_eco: eco_route signoff_way | signoff_top
+	signoff run signoff/keymatch-way_enable.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch-way_enable
+signoff: signoff_way signoff_top own_checks flat_timing final_equivalence \
+  signoff_eco eco_own_checks eco_flat_timing eco_equivalence eco_checks
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 flat_timing: | signoff_top
+eco_own_checks eco_flat_timing: | signoff_eco own_checks flat_timing
 endif
-.PHONY: signoff signoff_way signoff_top
+.PHONY: signoff signoff_way signoff_top signoff_eco
 
 # RELEASE
 # The sign-off above under the release bars, where nothing may stay open and the [[fault]] entries
 # marked for the release run too, then the BIST of every macro and the hand-off views. Run with -k
-# from a clean checkout; runs/release_1_0.rst records the result.
+# from a clean checkout; runs/release_1_1.rst records the result.
 release: SIGNOFF_FLAGS = --release
 release: signoff bist_macros handoff
 .PHONY: release

@@ -133,3 +133,45 @@ eco_small_ways: $(ECO_SRC)/patched
 	    tail -20 $(ECO_SMALL_DIR)/run.log; echo "FAIL  way_enable test at WAYS = $(ECO_SMALL_WAYS)"; exit 1; fi; \
 	  echo "pass  way_enable test at WAYS = $(ECO_SMALL_WAYS)"
 .PHONY: eco_small_ways
+
+# OWN CHECKS ON THE PATCHED TOP
+# The release's own checks, pointed at the patched top's netlist, chains, layout and sign-off run.
+# The partition's files are release 1.0's. The reset check reads the patched RTL for the files that
+# the patch changes and release 1.0's for the rest.
+ECO_CHANGED = $(shell sed -n 's|^+++ b/||p' eco/rtl.patch)
+ECO_MIXED_SOURCES = $(foreach file,$(TOP_SOURCES),$(if $(filter $(file),$(ECO_CHANGED)),$(ECO_SRC)/$(file),$(file)))
+ECO_RUN = $(SIGNOFF_OUT)/$(ECO_NAME)
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(BUILD)/checks_eco TOP_NETLIST=$(ECO_DIR)/final.v \
+  TOP_SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt XCHECK_SOURCES="$(ECO_MIXED_SOURCES)" \
+  TOP_POWER_CONFIG=signoff/$(ECO_NAME).toml POWER_RUNS=$(SIGNOFF_OUT)/power_eco \
+  FLAT_TOP_RUN=$(ECO_RUN) FLAT_DIR=$(ECO_DIR)/flat TOP_CHECK_DEF=$(ECO_DIR)/final.def
+
+eco_own_checks: $(ECO_SRC)/patched $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) own_checks
+eco_flat_timing:
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) flat_timing
+
+# The floorplan and scan targets on the patched layout, the shared feed points, the frozen
+# exceptions and the smaller WAYS.
+eco_checks: $(ECO_DIR)/final.def
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) top_check top_feed_points
+	$(MAKE) --no-print-directory eco_frozen_check eco_small_ways
+.PHONY: eco_own_checks eco_flat_timing eco_checks
+
+# ABSTRACT
+# The patched top's views, written as release 1.0's: a session a corner, from the constraints
+# without the port drivers.
+define eco_view
+$(ECO_DIR)/abstract/keymatch_$1.lib: $(ECO_DIR)/final.odb $(TOP_ABSTRACT)/keymatch.views.sdc $(TOP_SCRIPTS)/abstract.tcl \
+    $(TOP_CORNERS_TCL) $(TOP_ALL_VIEWS)
+	$$(call layout_stage,$(TOP_SCRIPTS)/abstract.tcl,$(ECO_DIR)/final.odb,$$@,$(ECO_DIR)/logs/abstract_$1.log)
+$(ECO_DIR)/abstract/keymatch_$1.lib: export CORNER = $1
+$(ECO_DIR)/abstract/keymatch_$1.lib: export CORNERS = $1
+$(ECO_DIR)/abstract/keymatch_$1.lib: export STAGE_SPEF = $(ECO_DIR)/final.spef
+$(ECO_DIR)/abstract/keymatch_$1.lib: export SDC = $(TOP_ABSTRACT)/keymatch.views.sdc
+endef
+$(foreach corner,$(WAY_CORNERS),$(eval $(call eco_view,$(corner))))
+$(ECO_DIR)/abstract/keymatch.lef: $(ECO_DIR)/abstract/keymatch_SS.lib
+
+eco_abstract: $(ECO_DIR)/abstract/keymatch.lef $(foreach corner,$(WAY_CORNERS),$(ECO_DIR)/abstract/keymatch_$(corner).lib)
+.PHONY: eco_abstract

@@ -1,11 +1,13 @@
 # HAND-OFF VIEWS
-# Included by the top Makefile after flow/flow.mk and flow/top.mk. Each level's layout, abstract,
-# timing views, netlist, parasitics, constraints and scan chains are collected in build/handoff/LEVEL.
+# Included by the top Makefile after flow/flow.mk, flow/top.mk and eco/eco.mk. Each level's layout,
+# abstract, timing views, netlist, parasitics, constraints and scan chains are collected in
+# build/handoff/LEVEL. Release 1.1 hands off release 1.0's partition and the patched top.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
 WAY_CHAIN_REPORT = $(WAY_DIR)/reports/scan_chains.txt
 TOP_CHAIN_REPORT = $(TOP_DIR)/reports/scan_chains.txt
+ECO_CHAIN_REPORT = $(ECO_DIR)/reports/scan_chains.txt
 
 # PARASITICS
 # One file a corner from the final database, each in a session with that corner loaded.
@@ -23,6 +25,13 @@ $(TOP_DIR)/parasitics/keymatch_$1.spef: export CORNERS = $1
 endef
 $(foreach corner,$(WAY_CORNERS),$(eval $(call top_spef,$(corner))))
 
+define eco_spef
+$(ECO_DIR)/parasitics/keymatch_$1.spef: $(ECO_DIR)/final.odb $(TOP_SCRIPTS)/spef.tcl $(TOP_CORNERS_TCL) $(TOP_ALL_VIEWS)
+	$$(call layout_stage,$(TOP_SCRIPTS)/spef.tcl,$(ECO_DIR)/final.odb,$$@,$(ECO_DIR)/logs/spef_$1.log)
+$(ECO_DIR)/parasitics/keymatch_$1.spef: export CORNERS = $1
+endef
+$(foreach corner,$(WAY_CORNERS),$(eval $(call eco_spef,$(corner))))
+
 # SCAN CHAINS
 # $(call chain_file,TOP,OUTPUT,WORK,CHAINS,NETLIST,PARTITION_CHAINS,PARTITION_NETLIST)
 # The chain report's chains are traced through the final netlist, and the result is compared with
@@ -39,9 +48,9 @@ $(HANDOFF)/keymatch_way/keymatch_way_scan_chains.csv: $(WAY_DIR)/final.v $(CHAIN
 	@mkdir -p $(@D)
 	$(call chain_file,keymatch_way,$@,$(HANDOFF_WORK)/keymatch_way,$(WAY_CHAIN_REPORT),$<) || (rm -f $@; exit 1)
 
-$(HANDOFF)/keymatch/keymatch_scan_chains.csv: $(TOP_DIR)/final.v $(WAY_DIR)/final.v $(CHAIN_SCRIPTS)
+$(HANDOFF)/keymatch/keymatch_scan_chains.csv: $(ECO_DIR)/final.v $(WAY_DIR)/final.v $(CHAIN_SCRIPTS)
 	@mkdir -p $(@D)
-	$(call chain_file,keymatch,$@,$(HANDOFF_WORK)/keymatch,$(TOP_CHAIN_REPORT),$<,$(WAY_CHAIN_REPORT),$(WAY_DIR)/final.v) \
+	$(call chain_file,keymatch,$@,$(HANDOFF_WORK)/keymatch,$(ECO_CHAIN_REPORT),$<,$(WAY_CHAIN_REPORT),$(WAY_DIR)/final.v) \
 	  || (rm -f $@; exit 1)
 
 # COLLECTION
@@ -67,7 +76,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$1/$1.$(mode).sdc): $(HANDOFF)/$1/%: 
 	$$(copy_view)
 endef
 $(eval $(call level_handoff,keymatch_way,$(WAY_DIR)))
-$(eval $(call level_handoff,keymatch,$(TOP_DIR)))
+$(eval $(call level_handoff,keymatch,$(ECO_DIR)))
 
 # The grid stage writes the bump positions with its database.
 $(HANDOFF)/keymatch/keymatch_bumps.txt: $(TOP_DIR)/2_pdn.odb

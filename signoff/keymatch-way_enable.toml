@@ -43,3 +43,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 800
+
+# OWN CHECK FAULTS
+# The committed list of removed cells must agree with the plan. A list with a cell dropped fails.
+[[fault]]
+name = "removed_cell_dropped"
+build = "sed -i -f tests/cases/removed_cell_dropped.sed signoff/keymatch-way_enable.removed.toml"
+command = "make -o build/keymatch_eco/edits.tcl eco_frozen_check"
+says = "differs from the plan's list"
+needs = ["build/keymatch_eco/edits.tcl", "build/keymatch_eco/reports/eco_removed.toml"]
+release = true
