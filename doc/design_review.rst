@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, from the requirements and the plan
-alone, again after the first synthesis, and the landed files once more after sign-off. Each
-finding below is a case that was worked through step by step and that failed on the plan or
-files as they then stood. The table keeps the case, its severity, the fix now in the design (or
-why there is none) and the test or run that covers it. Where a covering test is not built yet,
-the entry says so.
+alone, again after the first synthesis, and the landed files once more after sign-off. The
+change of release 1.1 was reviewed on its own. Each finding below is a case that was worked
+through step by step and that failed on the plan or files as they then stood. The table keeps
+the case, its severity, the fix now in the design (or why there is none) and the test or run that
+covers it. Where a covering test is not built yet, the entry says so.
 
 First review
 ------------
@@ -287,3 +287,59 @@ closed or listed, and names the run or test that covers it.
      - minor
      - One commit and one unit a column, with rows for every deciding run.
      - runs/README.rst
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds ``WAY_ENABLE`` as an ECO of release 1.0's routed top (see the plan). The findings
+cover the register's behaviour and the ECO flow, and E5 was found by the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released top fills every free site. A new cell would overlap fill, and removing the
+       fill fails the frozen placement check on every filler.
+     - medium
+     - Fill and decaps are removed before the edit and placed again by the final stage. The
+       frozen placement check leaves fill aside, and the cell counts are net of fill.
+     - placement and frozen checks of the ECO configuration
+       (``signoff/keymatch-way_enable.toml``)
+   * - E2
+     - Key K is in way 2, and way 2 is taken out of service. K is inserted in way 5 and deleted
+       there. If deletes to way 2 were refused, the old copy could not be cleared, and a lookup
+       of K after way 2 returns to service would hit a key that software deleted.
+     - medium
+     - Only inserts are refused for a way out of service. Deletes, metadata writes and read
+       entries are served.
+     - the patched bench's stale-key sequence (``way_enable_stale``, in the ``collide`` run) and
+       its hazard case
+   * - E3
+     - The router reroutes more than the touched nets, and a moved clock trunk changes arrival
+       where the top's hold margin is under 5 ps.
+     - medium
+     - The limit on rerouted nets is set from a trial round and states its reason, the changed
+       nets are recorded, and FF hold, per level and flat, gates each round.
+     - ``runs/eco_way_enable.rst``, the goals of ``signoff/keymatch-way_enable.toml`` and flat
+       timing on the patched top
+   * - E4
+     - Ways at or above ``WAYS`` have two answers. At ``WAYS`` = 5 the register resets to 0x1F,
+       and a rule that serves read entries for ways out of service would accept a read entry for
+       way 6.
+     - medium
+     - Only ways below ``WAYS`` can be in or out of service. Every command for a way at or above
+       ``WAYS`` stays BAD_WAY.
+     - ``make eco_small_ways`` (the patched bench's ``way_enable`` test at ``WAYS`` = 5, with
+       every way command to ways 5 to 7)
+   * - E5
+     - An insert refused because its way was out of service still woke the way, whose
+       fingerprint bank was then addressed with the refused insert's bucket.
+     - medium
+     - The way's own bit gates its update and its wake.
+     - the bench's activity checks (``test.rst``), which caught the fault in 7 of 12 runs

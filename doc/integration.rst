@@ -1,31 +1,40 @@
 Key-match integration notes
 ===========================
 
-These notes describe release 1.0 (commit 6003ec3), whose views ``make handoff`` wrote in the
-release run. The key-match subsystem is handed over as one hardened block, ``keymatch``, that contains eight
-copies of the hardened partition ``keymatch_way``. These notes give what the chip needs to place,
-power, clock, time and test it. Ports and behaviour are specified in ``interface.rst``, test
-access in ``test.rst``, and the budgets behind the figures below in ``plan.rst``.
+These notes describe release 1.1, whose views ``make handoff`` writes. Release 1.1 adds the
+register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as an ECO of its routed top, as
+``plan.rst`` describes. The key-match subsystem is handed over as one hardened block,
+``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These notes
+give what the chip needs to place, power, clock, time and test it. The outline, pins and bumps
+are those of release 1.0, and the power, clock and timing figures below were measured on release
+1.0's top. Ports and behaviour are specified in ``interface.rst``, test access in ``test.rst``,
+and the budgets behind the figures below in ``plan.rst``.
 
 Hand-off files
 --------------
 
 ``make handoff`` collects each level's files in ``build/handoff/LEVEL``, every file named after
 its level (``keymatch`` or ``keymatch_way``). Only the top's files are needed to build the chip.
-The partition's stand beside them for flat timing and for checks at the partition level. The
-scripts are in ``flow/way`` for the partition and ``flow/top`` for the top, except
-``scripts/scan_chains.py``, whose files are checked against ``scripts/scan_shift.tcl`` as
-``test.rst`` describes.
+The partition's stand beside them for flat timing and for checks at the partition level.
+
+Release 1.1 hands off release 1.0's partition files unchanged. The top's files are those of the
+patched top, built in ``build/keymatch_eco``, except the bump positions, which are release 1.0's
+because the bumps did not change. The scripts are in ``flow/way`` for the partition and
+``flow/top`` for the top, whose final, abstract and parasitic stages run on the layout that
+``flow/eco`` patched. The exception is ``scripts/scan_chains.py``, whose files are checked
+against ``scripts/scan_shift.tcl`` as ``test.rst`` describes. In the top's chain file, top chains
+2 and 4 now hold 742 flops each, because they carry the 16 flops of the two ``WAY_ENABLE``
+copies.
 
 =============================  ==========================  ==================  ====================
 File                           Content                     Written by          Script
 =============================  ==========================  ==================  ====================
 ``LEVEL.gds``                  layout, with the            ``way_gds``,        ``gds.py``
-                               partitions merged at top    ``top_gds``
+                               partitions merged at top    ``eco_gds``
 ``LEVEL.v``                    final netlist               ``way_final``,      ``9_final.tcl``
-                                                           ``top_final``
+                                                           ``eco_final``
 ``LEVEL.lef``                  abstract                    ``way_abstract``,   ``abstract.tcl``
-                                                           ``top_abstract``
+                                                           ``eco_abstract``
 ``LEVEL_SS.lib`` (TT, FF)      timing view of a corner     the same            ``abstract.tcl``
 ``LEVEL_SS.spef`` (TT, FF)     parasitics of a corner      ``handoff``         ``spef.tcl``
 ``LEVEL.func.sdc`` (shift,     constraints of a mode       ``handoff``         copied from
@@ -42,11 +51,11 @@ The kit has one set of extraction rules, with a single model, so there are no sl
 parasitics. Each level's three SPEF files are extracted from its final database with those rules,
 a session for each corner, and carry the same parasitics under each corner's name. The
 partition's files equal the final stage's extraction, from which the Liberty views were written,
-line for line. The top's differ from it only where a few scan pins tap their nets (at most 9 of
-33,969 nets, with the same capacitance), since the extraction does not repeat exactly. Sign-off
-extracts the same layouts with the same rules by its own tool, and reads 6% (top) to 8%
-(partition) less total net capacitance, with more of it as coupling. Flat timing, which closes,
-used sign-off's extraction.
+line for line. At release 1.0 the top's files differed from it only where a few scan pins tap
+their nets (at most 9 of 33,969 nets, with the same capacitance), since the extraction does not
+repeat exactly. Sign-off extracted the same layouts with the same rules by its own tool and read
+6% (top) to 8% (partition) less total net capacitance, with more of it as coupling. Flat timing,
+which closed, used sign-off's extraction.
 
 The constraints source the sign-off command's helper ``sdc.tcl`` for ``at_mean_arrival``, so a
 chip flow without it must replace that call by the clock latency given under Clock below.

@@ -291,3 +291,63 @@ partition passed its whole sign-off run and the top all of its function and logi
 here on an RTL change needs a reason from a report, a review or a failing test. The outlines that
 62% partition utilization gives are the partition's die of 175.93 x 132.30 um (23,276 um2) and
 the top's die of 737.10 x 340.74 um (251,159 um2), derived above.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as a
+functional ECO of its routed top. Release 1.0's RTL, testbench, model and flow scripts stay as
+they are, and ``make`` still rebuilds release 1.0's databases. The change is kept as patches in
+``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which make applies to a copy of the
+sources in ``build/eco/src``. The partitions are not touched.
+
+The register has two 8-bit copies, one where the refusal is decided and one where the matches
+are combined. Neither has a timing exception, and reset sets every bit below ``WAYS``.
+
+* The decode copy sits in the second stage of the command decode (``keymatch_command``), between
+  the decode registers (edge 1) and the stage registers (edge 2). It loads on the edge that moves
+  the write out of the decode registers, so the next beat already sees the new value. It refuses
+  an insert for a way out of service with BAD_WAY in place of the first stage's status. This
+  keeps the order of the status codes, because BAD_WAY ranks above every check but BAD_OPCODE and
+  an insert never has BAD_OPCODE. It also passes register commands at 0x07, which release 1.0's
+  first stage refused as BAD_ADDRESS for that reason alone, and gates each way's update and wake
+  with that way's own bit. The first stage's checks are release 1.0's, because they fill their
+  cycle.
+* The result-order copy sits in the register file (``keymatch_registers``) beside the combiner.
+  It loads with the write's result (edge 14), masks the match vector ahead of the lowest-way
+  priority in ``keymatch_combine``, and is the value that a register read returns.
+
+The patched RTL is synthesized as release 1.0's top was, and ``make eco_route`` edits release
+1.0's routed top into it with the scripts in ``flow/eco``:
+
+* Both netlists are listed cell by cell. The planner compares each endpoint by the value of its
+  signal over 131,072 random vectors of the registers and ports, or by its structure where a value
+  is too rare to tell signals apart. Every endpoint of equal value and every reused released net
+  is proved with the z3 prover.
+* Only the changed cones are copied into the released netlist, reusing the proved-equal released
+  nets, and released cells left without loads are removed. The plan has 96 changed endpoints and
+  removes 194 released cells. Of the endpoints, 16 are the new registers
+  (``u_command.way_enable[7:0]`` and ``u_registers.way_enable[7:0]``). The others are the decode's
+  stage status and ``send_update`` registers, ``lk_wake`` in the broadcast, ``combined_hit``,
+  ``combined_index`` and 8 bits of ``combined_data`` in the combiner, and the 32 bits of the HITS
+  counter.
+* The patch stage reads release 1.0's final database and parasitics, removes fill and decaps and
+  applies the plan. Each new cell is placed at the mean place of the cells it connects to, and
+  each new register is clocked from the ungated clock leaf of the nearest register. New cells are
+  legalized with every released cell locked, and only they are sized and buffered, while released
+  cells and untouched released nets are held as dont_touch.
+* The nets whose pins changed lose their wires and are routed incrementally. Two rounds of repair
+  on extracted parasitics follow, with a hold margin of 10 ps (the margin release 1.0 was routed
+  with) and a setup margin of 10 ps. The top's own final stage then fills, checks and extracts the
+  layout.
+
+Every released cell keeps its place and size, and the frozen check reports 0 moved and 0 resized.
+
+Each register group goes on the top chain nearest to it, just ahead of the nearest flop of that
+chain and behind any buffer on that flop's scan input. We expected the two copies at the west and
+east ends of the spine, but the decode's second stage and the register file both sit in the
+spine's west half. The decode copy was placed at x = 253 to 278 um and the register file's copy at
+x = 325 to 338 um of the 737 um die. The decode copy is on top chain 2 (``scan_in[50]``) and the
+register file's copy on top chain 4 (``scan_in[52]``). Each of the two now holds 742 flops and the
+other four top chains keep 734, so the shift length becomes 742 cycles. No scan wire crosses the
+spine, and since 742 is even, neither chain inverts.

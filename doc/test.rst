@@ -36,6 +36,10 @@ Lookups and updates sent during a run are answered as misses and as BUSY, and re
 are served, so the fail bits can also be polled. Behaviour in the BIST window is given in
 ``interface.rst``.
 
+``WAY_ENABLE`` (release 1.1) affects neither BIST nor scan. BIST tests and clears every macro of
+every way whatever the register holds, and leaves the register unchanged. Software may take a way
+whose macro failed BIST out of service, since fail bit ``9w + m`` belongs to way ``w``.
+
 BIST fail bits per macro
 ------------------------
 
@@ -85,13 +89,16 @@ Level           Ports                               Chains
 ==============  ==================================  ==========================================
 way ``w``       ``scan_in[6w + i]``,                six chains, two of 584 flops and four of
                 ``scan_out[6w + i]``, ``i`` 0..5    583
-top             ``scan_in[48 + i]``,                six chains of 734 flops
-                ``scan_out[48 + i]``, ``i`` 0..5
+top             ``scan_in[48 + i]``,                six chains, two of 742 flops (``i`` = 2
+                ``scan_out[48 + i]``, ``i`` 0..5    and 4) and four of 734
 ==============  ==================================  ==========================================
 
-The figures are those of release 1.0 (commit 6003ec3). Each partition's chains
-are wired straight to top scan ports, through buffers and inverters that cancel, so all 54 chains
-shift in parallel and the longest sets the shift length, 734 cycles. The reset synchronizer's two flops and the
+The figures are those of release 1.1, from the patched top. Release 1.1 adds the 16 flops of
+the two ``WAY_ENABLE`` copies, eight to each of top chains 2 and 4. Release 1.0 (commit 6003ec3)
+had six top chains of 734 flops and the same partition chains. A length of 742 is even, so
+chains 2 and 4 still do not invert. Each partition's chains are wired straight to top scan
+ports, through buffers and inverters that cancel, so all 54 chains shift in parallel and the
+longest sets the shift length, 742 cycles (734 at release 1.0). The reset synchronizer's two flops and the
 ``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so they
 stay off the chains.
 
@@ -118,7 +125,7 @@ A test runs as follows:
 
 1. Hold ``rst_n`` low for at least 4 edges of ``clk``, then high for the rest of the test.
 2. Set ``test_mode`` high and keep it high.
-3. Set ``scan_en`` high and shift 734 cycles. The shorter chains take their first bits as filler.
+3. Set ``scan_en`` high and shift 742 cycles. The shorter chains take their first bits as filler.
 4. Set ``scan_en`` low, apply the pattern's inputs, strobe the outputs and give the capture
    pulses.
 5. Set ``scan_en`` high and shift the captured state out while the next pattern shifts in.
@@ -132,7 +139,8 @@ capture at the shift period only.
 ``make handoff`` writes each level's chains as data to ``keymatch_way_scan_chains.csv`` and
 ``keymatch_scan_chains.csv`` in ``build/handoff``. Each has a header line and one line per flop, in
 shift order, from the chain report of the stitching traced through the level's final netlist,
-buffers and inverters included.
+buffers and inverters included. At release 1.1 the top's file comes from the patched top, whose
+chain report the patch stage writes again with the new flops in place.
 
 =====================  ========================================================================
 Column                 Content
