@@ -76,7 +76,7 @@ router_drc_top:
 # function checks, equivalence and flow checks.
 ci: function place early checks final_equivalence bist_macros eco_ci
 eco_ci: function_eco eco_final eco_equivalence eco_checks
-function_eco:
+function_eco: eco_sources
 	signoff run signoff/keymatch-way_enable.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_eco
 .PHONY: ci eco_ci function_eco
 
