@@ -20,17 +20,19 @@ start = "build/keymatch/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # PATCH SIZE
-# Set from the first routed round of the patch (runs/eco_way_enable.rst): 269 cells added (16
-# registers, 176 gates of the new cones, the rest buffers from repair), 106 removed, none resized
-# or moved, and 708 nets rerouted, 490 of them nets whose pins changed and the rest neighbours and
-# clock wires that the router moved. The bounds leave room for a few more hold buffers.
+# Set from the trial round of the patch at commit 588719f (runs/eco_way_enable.rst): 352 cells
+# added (16 registers, 264 gates of the new cones, 22 hold buffers and 50 buffers and resized
+# copies from the patch's own repair), 194 released cells removed, none moved or resized, and 942
+# nets rerouted, 615 of them nets whose pins changed and 327 neighbours and clock wires that the
+# router moved. Each bound leaves about 5% for a rerun's repair to differ. No released cell may
+# move or change size.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 370
 
 [[goal]]
 figure = "cells_removed"
-max = 110
+max = 200
 
 [[goal]]
 figure = "cells_resized"
@@ -42,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 1000
 
 # OWN CHECK FAULTS
 # The committed list of removed cells must agree with the plan. A list with a cell dropped fails.
