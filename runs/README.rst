@@ -205,6 +205,30 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - 36,483
      - `release_1_0.rst`_
+   * - 16
+     - 6933f4e
+     - keymatch-way_enable
+     - way enable ECO on release 1.0's routed top, checks in the second decode stage, proved plan (flow's final stage)
+     - +7.8
+     - 0
+     - +10.0
+     - --
+     - 0
+     - 76.0
+     - 36,641
+     - `eco_way_enable.rst`_
+   * - 17
+     - 588719f
+     - keymatch-way_enable
+     - whole sign-off run of the patched top with its goals, SIGNOFF PASS, recorded in ``signoff.csv``
+     - +24.2
+     - 0
+     - +5.1
+     - --
+     - 0
+     - --
+     - 36,641
+     - `eco_way_enable.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -212,3 +236,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _top_signoff.rst: top_signoff.rst
 .. _top_global_route.rst: top_global_route.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _eco_way_enable.rst: eco_way_enable.rst
