@@ -218,7 +218,7 @@ Each record holds the report lines, the diagnosis and the fix.
      - 36,641
      - `eco_way_enable.rst`_
    * - 17
-     - 588719f
+     - fb8759b
      - keymatch-way_enable
      - whole sign-off run of the patched top with its goals, SIGNOFF PASS, recorded in ``signoff.csv``
      - +24.2

@@ -79,8 +79,8 @@ the way field off the wake path.
 Result
 ------
 
-Sign-off of the patched top (``signoff/keymatch-way_enable.toml``), logic, layout, timing and
-decks groups at commit 588719f, against release 1.0's top as signed off at 6003ec3:
+Sign-off of the patched top (``signoff/keymatch-way_enable.toml``), the whole run at commit
+fb8759b (SIGNOFF PASS, 30 checks), against release 1.0's top as signed off at 6003ec3:
 
 =========================  ======================  ======================
 Figure                     Release 1.0 top         Patched top
