@@ -61,6 +61,10 @@ $1: export ECO_EDITS = $(ECO_DIR)/edits.tcl
 $1: export ECO_HOLD_MARGIN = 10
 $1: export ECO_SETUP_MARGIN = 10
 $1: export ECO_REPAIR_ROUNDS = 2
+# Flat timing of the patched top at commit fb8759b put this input port path at +4.3 ps of hold in
+# bist at FF, below release 1.0's flat +4.7 ps: the router had moved the clock port's wires, so
+# its launch came 0.5 ps earlier. The path has 94 ps of setup slack at SS.
+$1: export ECO_HOLD_GUARD = u_ingress.key_bytes\[226\]$$$$_DFF_P_
 endef
 $(eval $(call top_routing_settings,$(ECO_DIR)/1_patch.odb))
 $(eval $(call eco_settings,$(ECO_DIR)/1_patch.odb))

@@ -439,6 +439,28 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   report_corners eco_1_repair_$round
 }
 
+# HOLD GUARD
+# Registers named in ECO_HOLD_GUARD get a delay buffer ahead of their data pin. Flat timing of the
+# patched top names them where hold at FF fell below release 1.0's flat figure, on paths that the
+# flow's own timing sees with margin (runs/eco_way_enable.rst).
+set guarded [split [string trim $::env(ECO_HOLD_GUARD)]]
+if {[llength $guarded] > 0} {
+  global_route -start_incremental
+  foreach name $guarded {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "hold guard: no register $name"
+    }
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins [get_pins -of_objects $cell -filter "name == D"] \
+      -buffer_name eco_hold -net_name eco_hold
+  }
+  legalize
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_1_route_drc.rpt -verbose 1
+  extract
+  report_corners eco_1_guard
+}
+
 # RECORD
 set file [open $::env(REPORTS)/eco_changes.txt w]
 foreach inst [$block getInsts] {
