@@ -53,6 +53,7 @@ released cells held, new ones sized before routing          -158             +10
 both refusal checks moved to the second decode stage        +4.6 (routed)    +1.7 (routed)
 the same after two repair rounds on extracted parasitics    +12.4            +10.2
 bench fix (wake gated by the way's bit), proved plan        +10.1            +10.0
+hold guard on key_data[226] (below)                         +10.1            +10.0
 ==========================================================  ===============  ==============
 
 * The synthesized cells are weak and stood where their neighbours' places averaged out, so the
@@ -76,29 +77,55 @@ fingerprint bank was addressed with the refused bucket (7 of 12 runs failed the 
 Each way's update and wake are now gated by that way's own bit, which also keeps the select on
 the way field off the wake path.
 
+Hold guard
+----------
+
+Flat timing of the patched top (both levels' netlists and sign-off parasitics) at commit fb8759b
+gave, against release 1.0's flat figures:
+
+==========================  ================  ================
+Flat, FF hold               Release 1.0       Patched top
+==========================  ================  ================
+func                        +4.7 ps           +5.1 ps
+bist                        +4.7 ps           +4.3 ps
+==========================  ================  ================
+
+The bist path was ``key_data[226]`` to its key-in register, which the patch does not touch. Its
+launch is referred to a partition register's clock, and that came 0.45 ps earlier with the
+clock port's wires rerouted by their neighbours, while the capture clock came 0.08 ps later
+(release 1.0 +4.79 ps, patched +4.27 ps). The flow's own timing has the path at its 10 ps margin,
+so its repair could not see it. ``ECO_HOLD_GUARD`` in ``eco/eco.mk`` names the register, and the
+patch stage puts one delay buffer ahead of it; the path has 94 ps of setup slack at SS. With it,
+bist hold at FF is +4.9 ps flat, and no other endpoint fell below release 1.0's +4.7 ps.
+
 Result
 ------
 
-Sign-off of the patched top (``signoff/keymatch-way_enable.toml``), the whole run at commit
-fb8759b (SIGNOFF PASS, 30 checks), against release 1.0's top as signed off at 6003ec3:
+Sign-off of the patched top (``signoff/keymatch-way_enable.toml``), the whole run with the hold
+guard at commit COMMIT_GUARD (SIGNOFF PASS, 30 checks), and flat timing on its parasitics, against
+release 1.0's top as signed off at 6003ec3:
 
 =========================  ======================  ======================
 Figure                     Release 1.0 top         Patched top
 =========================  ======================  ======================
 Instances (flow)           36,483                  36,641
-Cells added / removed      --                      352 / 194
+Cells added / removed      --                      353 / 194
 Cells moved / resized      --                      0 / 0
-Nets rerouted              --                      942
+Nets rerouted              --                      944
 Setup slack, SS            +25.4 ps                +24.2 ps
 Hold slack, FF             +4.7 ps                 +5.1 ps
+Flat func setup / hold     +21.2 / +4.7 ps         +21.7 / +5.1 ps
+Flat bist setup / hold     +21.4 / +4.7 ps         +21.8 / +4.9 ps
+Flat shift hold            +13.4 ps                +13.5 ps
 Static IR drop, worst      1.69%                   1.69%
 Power                      692.1 mW                692.2 mW
 =========================  ======================  ======================
 
-The 352 added cells are the 16 registers, 264 gates of the new cones, 22 hold buffers and 50
-buffers and resized copies from the patch's own repair. Of the 942 rerouted nets, 615 had pins
-that changed and lost their wires before routing; the other 327 are neighbours and clock wires
-that the router moved (finding E3). Hold at FF stayed above release 1.0's +4.7 ps.
+The 353 added cells are the 16 registers, 264 gates of the new cones, 22 hold buffers, the hold
+guard and 50 buffers and resized copies from the patch's own repair. Of the 944 rerouted nets,
+615 lost their wires to the patch's edits before routing, the repairs and the guard made a few
+more, and the rest (over 300) are neighbours and clock wires that the router moved (finding E3). Hold at FF stayed at or above release 1.0's
++4.7 ps, per level and flat.
 
 Chains: the decode copy went onto top chain 2 (``scan_in[50]``) and the register file's copy onto
 chain 4 (``scan_in[52]``), the chains nearest each group, which now hold 742 flops. The plan

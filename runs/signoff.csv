@@ -30,7 +30,7 @@ keymatch-way_enable,bench_load_end_ns,4151.68
 keymatch-way_enable,bench_load_start_ns,951.68
 keymatch-way_enable,bench_slots_per_update,0.821
 keymatch-way_enable,bench_throughput_pct,100
-keymatch-way_enable,cell_area_um2,4612.86
+keymatch-way_enable,cell_area_um2,4612.97
 keymatch-way_enable,core_area_um2,54530.7
 keymatch-way_enable,die_area_um2,251159
 keymatch-way_enable,excepted_endpoints,12
@@ -38,11 +38,11 @@ keymatch-way_enable,exceptions,10
 keymatch-way_enable,hold_slack_ns,0.005121
 keymatch-way_enable,max_delays_ns,0.64
 keymatch-way_enable,period_ns,0.64
-keymatch-way_enable,power_mw,692.231
+keymatch-way_enable,power_mw,692.232
 keymatch-way_enable,setup_slack_ns,0.024227
 keymatch-way_enable,synth_cells,12946
 keymatch-way_enable,timed_endpoints,40161
-keymatch-way_enable,wire_length_um,922722
+keymatch-way_enable,wire_length_um,922723
 keymatch_way,bench_bist_cycles,5391
 keymatch_way,bench_hit_pct,72
 keymatch_way,bench_idle_end_ns,5583.36
