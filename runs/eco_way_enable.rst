@@ -102,7 +102,7 @@ Result
 ------
 
 Sign-off of the patched top (``signoff/keymatch-way_enable.toml``), the whole run with the hold
-guard at commit COMMIT_GUARD (SIGNOFF PASS, 30 checks), and flat timing on its parasitics, against
+guard at commit de48bee (SIGNOFF PASS, 30 checks), and flat timing on its parasitics, against
 release 1.0's top as signed off at 6003ec3:
 
 =========================  ======================  ======================
