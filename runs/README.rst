@@ -229,6 +229,18 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - 36,641
      - `eco_way_enable.rst`_
+   * - 18
+     - de48bee
+     - keymatch-way_enable
+     - whole sign-off run with the hold guard on ``key_data[226]``, SIGNOFF PASS, recorded in ``signoff.csv``; flat hold +5.1 ps (func), +4.9 ps (bist)
+     - +24.2
+     - 0
+     - +5.1
+     - --
+     - 0
+     - --
+     - 36,642
+     - `eco_way_enable.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst

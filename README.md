@@ -86,17 +86,20 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), both levels to routed GDS (the partition with its views), constraint and tap checks on the placed databases, floorplan, scan, feed point, slack and router checks, final-netlist equivalence, BIST of every macro |
-| `make way_route`, `make top_route` | a level from synthesis to routed GDS |
+| `make ci` | function checks of both levels (lock, design, bench, coverage, mutants), both levels to routed GDS (the partition with its views), constraint and tap checks on the placed databases, floorplan, scan, feed point, slack and router checks, final-netlist equivalence, BIST of every macro; then the way enable ECO: the patched design's function checks, the patch through detailed routing, its equivalence and its floorplan, scan, frozen list and `WAYS = 5` checks |
+| `make way_route`, `make top_route` | a level from synthesis to routed GDS (release 1.0) |
+| `make eco_route` | the way enable ECO: patched sources and synthesis, the patch plan, the patch on release 1.0's routed top, final stage and GDS in `build/keymatch_eco` |
+| `make eco_equivalence`, `make eco_checks`, `make eco_own_checks`, `make eco_flat_timing` | the patched top's equivalence with the patched RTL, its flow checks, own checks and flat timing |
 | `make final_equivalence` | final netlists with scan against the RTL |
 | `make own_checks` | scan shift, four-state reset, SLVT share, idle power, SRAM path slack |
 | `make flat_timing` | both levels timed flat with extracted parasitics |
-| `make signoff` | every level from a clean build to GDS, the sign-off command, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every level and the ECO from a clean build to GDS, the sign-off command on all three configurations, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make release` | `make signoff` under the release bars (release faults included), `make bist_macros` and `make handoff`; run with `-k` from a clean checkout |
 | `make bist_macros` | BIST of the RTL top with a stuck bit in each of the 72 macros in turn, and once with none |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
-| `make handoff` | GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of both levels, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
+| `make handoff` | release 1.1's views: GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of the partition (release 1.0's) and of the patched top, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
+| `make drc_draws` | DRC of four more window draws at the partition and at the patched top, with the windows that all draws covered |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
