@@ -6,8 +6,9 @@ register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as an ECO of its 
 ``plan.rst`` describes. The key-match subsystem is handed over as one hardened block,
 ``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These notes
 give what the chip needs to place, power, clock, time and test it. The outline, pins and bumps
-are those of release 1.0, and the power, clock and timing figures below were measured on release
-1.0's top. Ports and behaviour are specified in ``interface.rst``, test access in ``test.rst``,
+are those of release 1.0. The power, drop and slack figures below were measured on the patched
+top. The clock insertion figures are release 1.0's top's; on the path that runs/eco_way_enable.rst
+follows, the patch moved the clock's arrival by under a picosecond. Ports and behaviour are specified in ``interface.rst``, test access in ``test.rst``,
 and the budgets behind the figures below in ``plan.rst``.
 
 Hand-off files
@@ -94,9 +95,9 @@ bump of that rail at each. Sign-off's IR analysis feeds each bump at four points
 ==================================  ===================================================
 Figure                              Value
 ==================================  ===================================================
-Power at the workload, SS           692.1 mW: 44.5 mW in the top's cells and 80.9 mW
+Power at the workload, SS           692.2 mW: 44.6 mW in the top's cells and 80.9 mW
                                     in each partition, mostly in its macros
-Static drop at the top              1.58% (VDD), 1.69% (VSS), against 2%
+Static drop at the top              1.59% (VDD), 1.69% (VSS), against 2%
 Static drop inside a partition      0.29%, against 1%
 ==================================  ===================================================
 
@@ -170,9 +171,10 @@ estimates.
 ===================================  ========================================================
 Figure                               Value
 ===================================  ========================================================
-Top's own sign-off                   setup +25.4 ps (SS), hold +4.7 ps (FF) (estimate)
+Top's own sign-off                   setup +24.2 ps (SS), hold +5.1 ps (FF) (estimate)
 Partition's own sign-off             setup +24.4 ps (SS), hold +7.6 ps (FF) (estimate)
-Flat timing across both levels       setup +21.2 ps (SS), hold +4.7 ps (FF) in func (estimate)
+Flat timing across both levels       setup +21.7 ps (SS), hold +5.1 ps (FF) in func, +21.8 /
+                                     +4.9 ps in bist (estimate)
 ===================================  ========================================================
 
 The margins are thin, so the chip's clock to the block should be balanced to the insertion above
