@@ -23,8 +23,9 @@ $(SYNTH_DIR)/keymatch_way.v: $(WAY_SOURCES) $(WAY_SDC) $(TOOLS_DIR)synth.tcl
 	$(call synthesize,keymatch_way,$@,$(WAY_SDC),$(WAY_SOURCES))
 
 # The top's reset synchronizer needs the one flop with an asynchronous clear. It has no scan twin
-# and stays out of the chains. The partitions are timed by their slow view once it is written.
-WAY_SLOW_VIEW = $(wildcard $(BUILD)/keymatch_way/abstract/keymatch_way_SS.lib)
+# and stays out of the chains. The partitions are timed by their slow view, so the partition is
+# built first.
+WAY_SLOW_VIEW = $(BUILD)/keymatch_way/abstract/keymatch_way_SS.lib
 $(SYNTH_DIR)/keymatch.v: $(TOP_SOURCES) $(TOP_SDC) $(TOOLS_DIR)synth.tcl $(WAY_SLOW_VIEW)
 	$(call synthesize,keymatch,$@,$(TOP_SDC),$(TOP_SOURCES),keymatch_way,DFFASRHQNx1_*,$(WAY_SLOW_VIEW))
 
