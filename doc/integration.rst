@@ -1,15 +1,16 @@
 Key-match integration notes
 ===========================
 
-These notes describe release 1.1, whose views ``make handoff`` writes. Release 1.1 adds the
-register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as an ECO of its routed top, as
-``plan.rst`` describes. The key-match subsystem is handed over as one hardened block,
-``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These notes
-give what the chip needs to place, power, clock, time and test it. The outline, pins and bumps
-are those of release 1.0. The power, drop and slack figures below were measured on the patched
-top. The clock insertion figures are release 1.0's top's; on the path that runs/eco_way_enable.rst
-follows, the patch moved the clock's arrival by under a picosecond. Ports and behaviour are specified in ``interface.rst``, test access in ``test.rst``,
-and the budgets behind the figures below in ``plan.rst``.
+These notes describe release 1.1 (commit 8eb4bd1), whose views ``make handoff`` writes. Release
+1.1 adds the register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as an ECO of its
+routed top, as ``plan.rst`` describes. The key-match subsystem is handed over as one hardened
+block, ``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These
+notes give what the chip needs to place, power, clock, time and test it. The outline, pins and
+bumps are those of release 1.0. The power, drop and slack figures below were measured on the
+patched top. The clock insertion figures are release 1.0's top's; on the path that
+runs/eco_way_enable.rst follows, the patch moved the clock's arrival by under a picosecond. Ports
+and behaviour are specified in ``interface.rst``, test access in ``test.rst``, and the budgets
+behind the figures below in ``plan.rst``.
 
 Hand-off files
 --------------

@@ -93,14 +93,14 @@ top             ``scan_in[48 + i]``,                six chains, two of 742 flops
                 ``scan_out[48 + i]``, ``i`` 0..5    and 4) and four of 734
 ==============  ==================================  ==========================================
 
-The figures are those of release 1.1, from the patched top. Release 1.1 adds the 16 flops of
-the two ``WAY_ENABLE`` copies, eight to each of top chains 2 and 4. Release 1.0 (commit 6003ec3)
-had six top chains of 734 flops and the same partition chains. A length of 742 is even, so
-chains 2 and 4 still do not invert. Each partition's chains are wired straight to top scan
-ports, through buffers and inverters that cancel, so all 54 chains shift in parallel and the
-longest sets the shift length, 742 cycles (734 at release 1.0). The reset synchronizer's two flops and the
-``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so they
-stay off the chains.
+The figures are those of release 1.1 (commit 8eb4bd1), from the patched top. Release 1.1 adds the
+16 flops of the two ``WAY_ENABLE`` copies, eight to each of top chains 2 and 4. Release 1.0
+(commit 6003ec3) had six top chains of 734 flops and the same partition chains. A length of 742 is
+even, so chains 2 and 4 still do not invert. Each partition's chains are wired straight to top
+scan ports, through buffers and inverters that cancel, so all 54 chains shift in parallel and the
+longest sets the shift length, 742 cycles (734 at release 1.0). The reset synchronizer's two flops
+and the ``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so
+they stay off the chains.
 
 ===================  ===================  ===================  ==============================
 Pin or gate          Shift                Capture              Functional and BIST

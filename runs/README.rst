@@ -241,6 +241,18 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - 36,642
      - `eco_way_enable.rst`_
+   * - 19
+     - 8eb4bd1
+     - all three
+     - release 1.1: ``make -k -j 2 release`` on a fresh clone, SIGNOFF PASS under the release bars at the partition, release 1.0's top and the patched top, every own check
+     - +24.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - --
+     - 36,642
+     - `release_1_1.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -249,3 +261,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _top_global_route.rst: top_global_route.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _eco_way_enable.rst: eco_way_enable.rst
+.. _release_1_1.rst: release_1_1.rst

@@ -11,46 +11,59 @@ key bus and are answered on the result bus.
 ![Routed top level: eight partitions (abstracts) around the spine](doc/layout_top.png)
 
 The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictures are drawn by
-`make pictures` from the final layouts.
+`make pictures` from release 1.0's final layouts; the patch's 353 cells in the spine are not drawn
+apart.
 
 ## Status
 
-**Release 1.0 is commit 6003ec3.** `make -k release` on a fresh clone of it (73 minutes, exit 0)
-built both levels to GDS and gave SIGNOFF PASS under the release bars at the partition
-`keymatch_way` (30 checks, 8 release faults) and at the top `keymatch` with its eight copies
-(31 checks, 9 release faults). Every own check, flat timing, both final equivalence proofs, the
-BIST of every macro and the hand-off passed (runs/release_1_0.rst). The figures below are that
-run's, and equal those recorded in `runs/signoff.csv`. The RTL is frozen at commit f7f6e40.
+**Release 1.1 is commit 8eb4bd1.** It adds the register `WAY_ENABLE` (0x07), which takes ways out
+of service: lookups ignore their matches, inserts to them are refused with BAD_WAY, and deletes,
+metadata writes and read entries stay served, so that a way can be emptied before it returns
+(doc/interface.rst). Release 1.1 is a functional ECO of release 1.0's routed top (commit 6003ec3):
+the partitions, their layouts and views are release 1.0's, and `make` still rebuilds release 1.0
+from its own RTL and scripts. The RTL, bench and model changes are patches in `eco/`.
+`flow/eco/` plans the patch from the patched synthesis, with every reused net and unchanged
+register proved, and edits release 1.0's routed database: 353 cells added, 194 removed, none
+moved or resized, 944 nets rerouted (runs/eco_way_enable.rst). The patched top has its own
+sign-off configuration, `signoff/keymatch-way_enable.toml`, with a frozen table whose start is
+release 1.0's routed top.
+
+`make -k -j 2 release` on a fresh clone of 8eb4bd1 (100 minutes, exit 0) built release 1.0's
+two levels and the patched top to GDS and gave SIGNOFF PASS under the release bars at the
+partition `keymatch_way` (30 checks, 8 release faults), at release 1.0's top `keymatch` (31
+checks, 9 release faults) and at the patched top `keymatch-way_enable` (32 checks, frozen and
+goals included, 1 release fault). Every own check and flat timing on the patched top, the three
+final equivalence proofs (the patched top against the patched RTL), the BIST of every macro and
+release 1.1's hand-off passed (runs/release_1_1.rst). Commits after 8eb4bd1 change documents and
+run records only. Release 1.0 stays commit 6003ec3 (runs/release_1_0.rst).
 
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
 one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
-activity estimate. Commits after 6003ec3 change the equivalence recipe's result line and the two
-equivalence faults that match it, and the documents. Release sign-off runs of both levels at
-commit 02645ae passed with every fault caught (runs/own_check_faults.rst); the rest of
-`make release` has not been repeated there.
+activity estimate. The figures below are release 1.1's, from the run above; the partition's
+equal release 1.0's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); top setup +25.4 ps, hold +4.7 ps (FF); every mode | sign-off `slack` (estimate: typical-only macro view) |
+| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +24.4 ps, hold +7.6 ps (FF); patched top setup +24.2 ps, hold +5.1 ps (FF) (release 1.0 top: +25.4 / +4.7 ps); every mode | sign-off `slack` (estimate: typical-only macro view) |
 | Uncertainty | 20 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
 | Key input / result output delay | 290 / 255 ps | constrained and met | sign-off `sdc`, `slack` |
 | Latency, key-in to result-out | at most 16 cycles | 15 | bench, `FIGURE latency_cycles` |
 | Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, 1.82 slots each (pending row `same_way_updates`) | bench `workload`, `same_way` |
 | SLVT share | at most 32% of cells | 0.0% | `make slvt_share` |
-| Idle standard-cell power | at most 15% of full load | 3.1% (estimate: way 0's activity counted for all eight) | `make idle_power` |
+| Idle standard-cell power | at most 15% of full load | 3.1% (estimate: way 0's activity counted for all eight) | `make eco_own_checks` |
 | SRAM path setup slack | at least 25 ps, func and bist | 26.9 ps (estimate) | `make sram_slack` |
 | BIST of 72 macros | under 10,000 cycles | 5,391 | bench, `FIGURE bist_cycles` |
 | BIST pass and fail per macro | a fail bit per macro, read by packet | each of the 72 macros made faulty in turn sets its bit alone; 73 of 73 runs pass | `make bist_macros` |
-| Scan chains | at most 800 flops | 584 (partition), 734 (top) | `make way_check top_check` |
+| Scan chains | at most 800 flops | 584 (partition), 742 (patched top; 734 at release 1.0) | `make way_check eco_checks` |
 | Partition utilization | 62% | 61.7% placed, 63.1% routed | floorplan check, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.12 um | `make top_check` |
-| Flat timing across both levels | closes with extracted parasitics | func setup +21.2 ps (SS), hold +4.7 ps (FF); bist +21.4 / +4.7 ps; shift hold +13.4 ps; on the sign-off runs' parasitics | `make flat_timing` |
-| Scan shift through every chain | chains shift, macros untouched | 54 chains, 0 mismatches, 0 macro clock edges | `make scan_shift` |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; top 1.58% VDD, 1.69% VSS | sign-off `ir` |
+| Flat timing across both levels | closes with extracted parasitics | func setup +21.7 ps (SS), hold +5.1 ps (FF); bist +21.8 / +4.9 ps; shift hold +13.5 ps; on the sign-off runs' parasitics (release 1.0: +21.2 / +4.7, +21.4 / +4.7, +13.4 ps) | `make eco_flat_timing` |
+| Scan shift through every chain | chains shift, macros untouched | 54 chains, 806 cycles, 0 mismatches, 0 macro clock edges | `make eco_own_checks` |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.29%; patched top 1.59% VDD, 1.69% VSS | sign-off `ir` |
 | Routing layers | partition M6, top M7 | met | floorplan checks, sign-off `routing` |
 | Outline | partition at most 23,280 um2, top at most 251,170 um2 | 175.93 x 132.30 um (23,275 um2); 737.10 x 340.74 um (251,159 um2) | sign-off `goals` |
 | Global routing | no overflow | every global route of both levels ends within the router's derated capacity | stage logs, runs/top_global_route.rst |
-| Sign-off | SIGNOFF PASS per level | partition PASS, top PASS (whole runs) | `signoff run` |
+| Sign-off | SIGNOFF PASS per level | partition, release 1.0 top and patched top PASS under the release bars | `make release` |
 
 ## Open items and limits
 
@@ -65,11 +78,16 @@ commit 02645ae passed with every fault caught (runs/own_check_faults.rst); the r
   (tools/tools.mk). Sign-off's own `equiv` check passes on the top without that setting.
 - No ATPG patterns have been generated; doc/test.rst gives the scan set-up and what the patterns
   for the logic around the macros must do.
-- Sign-off's deck checks a fifth of each level's windows in a run (partition 51 of 252, top 518
-  of 2,590). The rest of this layout has not been checked by the deck, and the 18 rules that
-  stock blocks break too are not judged.
-- The hold margins are thin: top +4.7 ps at FF, and +4.7 ps flat. The macros have a typical-only
-  timing view, so every slack through a macro is an estimate.
+- Sign-off's deck checks a fifth of each level's windows in a run. Five draws together covered
+  119 of the partition's 252 windows and 1,389 of the patched top's 2,590, with no marker outside
+  the 18 rules that stock blocks break too, which are not judged (runs/release_1_1.rst). The
+  rest of the layout has not been checked by the deck.
+- The hold margins are thin: patched top +5.1 ps at FF, and +4.9 ps flat (bist). The macros have
+  a typical-only timing view, so every slack through a macro is an estimate.
+- The `WAY_ENABLE` cases run inside release 1.0's bench runs, since sign-off allows 12, and the
+  case of ways at or above `WAYS` runs only at `WAYS = 5` outside sign-off
+  (`make eco_small_ways`). A review draw of mutants (`--seed 2`) left three survivors in
+  release 1.0 logic that have no better test yet.
 
 Not checked at all: antenna rules (the kit has none), electromigration, dynamic IR drop and
 crosstalk (no tool here runs them), the macros' own layouts (black boxes, checked at their pins),
