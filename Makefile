@@ -89,13 +89,17 @@ doc/layout_way.png: $(WAY_DIR)/final.def flow/common/picture.tcl
 	PICTURE_RESOLUTION=0.25 $(call picture,flow/common/picture.tcl,$<,$(PICTURES)/layout_way.png)
 	cp $(PICTURES)/layout_way.png $@
 
-doc/layout_top.png: $(TOP_DIR)/final.def flow/top/routed_picture.tcl
+# The top is release 1.1's patched layout, with the patch's added cells marked.
+doc/layout_top.png: $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco_changes.txt flow/eco/picture.tcl
 	@mkdir -p $(PICTURES)
-	PICTURE_WIDTH=1200 PARTITION_LEF=$(WAY_ABSTRACT)/keymatch_way.lef \
-	  $(call picture,flow/top/routed_picture.tcl,$<,$(PICTURES)/layout_top.png)
+	PICTURE_WIDTH=1200 PARTITION_LEF=$(WAY_ABSTRACT)/keymatch_way.lef ECO_CHANGES=$(word 2,$^) \
+	  ZOOM_PNG=$(PICTURES)/layout_eco_zoom.png \
+	  $(call picture,flow/eco/picture.tcl,$<,$(PICTURES)/layout_top.png)
 	cp $(PICTURES)/layout_top.png $@
+	cp $(PICTURES)/layout_eco_zoom.png doc/layout_eco_zoom.png
+doc/layout_eco_zoom.png: doc/layout_top.png
 
-pictures: doc/layout_way.png doc/layout_top.png
+pictures: doc/layout_way.png doc/layout_top.png doc/layout_eco_zoom.png
 .PHONY: pictures
 
 # SIGN-OFF

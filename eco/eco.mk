@@ -74,6 +74,7 @@ $(eval $(call eco_settings,$(ECO_DIR)/final.odb))
 $(ECO_DIR)/1_patch.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(ECO_DIR)/edits.tcl $(ECO_SCRIPTS)/1_patch.tcl \
     $(TOP_CORNERS_TCL)
 	$(call layout_stage,$(ECO_SCRIPTS)/1_patch.tcl,$<,$@,$(ECO_DIR)/logs/1_patch.log)
+$(ECO_DIR)/reports/eco_changes.txt: $(ECO_DIR)/1_patch.odb
 
 # FINAL
 # The top's final stage fills, checks and extracts the patched layout as it did the released one.

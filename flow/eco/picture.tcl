@@ -1,0 +1,67 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(PARTITION_LEF)
+read_def $::env(DEF)
+
+# PATCH CELLS
+set block [ord::get_db_block]
+set cells {}
+set changes [open $::env(ECO_CHANGES)]
+while {[gets $changes line] >= 0} {
+  lassign [split $line] kind name
+  if {$kind eq "added"} { lappend cells [$block findInst $name] }
+}
+close $changes
+
+# Labels are dropped unless the GUI runs, which is why both pictures are drawn inside gui::show. It
+# opens offscreen here and closes again when the block is done. A cell is smaller than a pixel of the
+# whole top, and each is marked by a red dot at its centre instead of its outline.
+gui::show {
+  set micron [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    add_label -position [list $x $y] -anchor center -color red -size 6 "\u25cf"
+    lappend xs $x
+    lappend ys $y
+  }
+
+  # WHOLE TOP
+  set width 4000
+  if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+  save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Layers/M3 false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
+    $::env(PNG)
+
+  # SPINE ZOOM
+  # The zoom spans the middle nine tenths of the cells in x because a few of the repair's buffers
+  # sit far out along the spine. Routing is left out, as it hides the cells at this scale.
+  set xs [lsort -real $xs]
+  set last [expr {[llength $xs] - 1}]
+  set margin 15
+  set area [list \
+    [expr {[lindex $xs [expr {round(0.05 * $last)}]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[lindex $xs [expr {round(0.95 * $last)}]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  puts "zoom area $area"
+  set hidden {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend hidden -display_option [list Layers/[$layer getName] false]
+    }
+  }
+  save_image -area $area -width 1000 {*}$hidden $::env(ZOOM_PNG)
+} false

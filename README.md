@@ -8,11 +8,12 @@ hasher, the broadcast, the combiner, the configuration controller and the BIST c
 spine between them. Updates, register access and BIST arrive as configuration packets on the
 key bus and are answered on the result bus.
 
-![Routed top level: eight partitions (abstracts) around the spine](doc/layout_top.png)
+![Routed top level of release 1.1: eight partitions (abstracts) around the spine, with the patch's cells in red](doc/layout_top.png)
 
-The routed partition is in [doc/layout_way.png](doc/layout_way.png). Both pictures are drawn by
-`make pictures` from release 1.0's final layouts; the patch's 353 cells in the spine are not drawn
-apart.
+The picture is release 1.1's patched top, drawn by `make pictures`, and a red dot marks each of the
+patch's 353 cells. Most of them sit in the middle of the spine, which
+[doc/layout_eco_zoom.png](doc/layout_eco_zoom.png) shows without routing (333 cells, x 224 to
+375 um). The routed partition is in [doc/layout_way.png](doc/layout_way.png).
 
 ## Status
 
