@@ -11,6 +11,7 @@ include flow/handoff.mk
 -include flow/equivalence.mk
 include scripts/drc_draws.mk
 include tb/bist_macros.mk
+include scripts/power_breakdown.mk
 
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
