@@ -10,6 +10,14 @@ synth = "build/synth/keymatch_way.v"
 def = "build/keymatch_way/final.def"
 gds = "build/keymatch_way/final.gds"
 
+# PARTITION BENCH
+# The main bench reaches the partition only through the top, which masks its ports during and
+# after a reset. This bench drives the partition's ports directly.
+[[extra_bench]]
+top = "keymatch_way_tb"
+files = ["tb/keymatch_activity_pkg.sv", "tb/keymatch_way_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
