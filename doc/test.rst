@@ -193,7 +193,7 @@ BIST covers the macros themselves and the engine's paths into them, at 640 ps.
 Testbench checks
 ----------------
 
-Three checks of the testbench tie its runs to facts that a result alone does not show.
+The testbench's checks below tie its runs to facts that a result alone does not show.
 
 * After every reset, ``key_ready`` must rise on exactly the edge that ``interface.rst`` gives
   under Reset. The testbench releases ``rst_n`` a quarter period ahead of an edge, well clear of
@@ -224,3 +224,45 @@ Three checks of the testbench tie its runs to facts that a result alone does not
   registers loaded on every edge, extra fingerprint and segment reads). With them the function
   checks at commit 7ca31b5 caught every mutant of the sign-off draw at both levels
   (``runs/top_signoff.rst``).
+
+Further cases hold the design to rules of the interface and the plan that no result shows:
+
+=================================  ==================  ==========================================================
+Case                               Run                 Rule checked
+=================================  ==================  ==========================================================
+``forged_last_segment_entries``    ``collide``         a lookup one key bit away from an entry misses, for the 18
+                                                       bits of segment 3 whose two keys can share a bucket
+                                                       through their lengths (the other 110 cannot, since CRC-32C
+                                                       is linear); segments 0 to 2 were covered already
+``long_lookup_misses``             ``collide``         a lookup longer than 64 bytes misses, even where a slot
+                                                       holds all of its bytes under its length and fingerprint
+``merged_insert_versions``         ``collide``         every insert adds one to the slot's version, when three
+                                                       inserts merge in either pending entry of every way
+``lone_beat_stages``               ``isolated``        a lone beat keeps its way's macros clocked on edges 4 to
+                                                       12
+``segment_addresses_held``         ``isolated``        segment banks keep the last lookup's bucket while read
+                                                       entries, deletes and metadata writes pass
+``writebacks_behind_metadata``     ``same_way``        held entries are written back in the idle slots after
+                                                       direct metadata writes
+``scan_shift_and_reset``           ``reset`` and       no macro clock edge in 48 shift cycles, then a reset and
+                                   ``reset_random``    normal traffic
+``quiet_after_clear``              ``reset`` and       no macro clock edge after ``key_ready`` rises with no beat
+                                   ``reset_random``
+``bist_march_activity``            ``bist``            every segment bank follows its fingerprint bank's March C-
+                                                       access on the same edge, ten reads and ten writes a word
+``bist_behind_traffic``            ``bist``            a run started behind full traffic and held entries: the
+                                                       exact March C- sequence at every macro's pins, the clear,
+                                                       ``bist_fail`` on the edge on which ``bist_done`` rises
+                                                       with a fault placed at run time in one macro of way 2, and
+                                                       an empty table and empty entries afterwards
+=================================  ==================  ==========================================================
+
+The last case places its fault through ``tb/keymatch_activity_pkg.sv``, which the macro models
+read on every access, beside the faults that a run's plusargs place.
+
+The partition has a testbench of its own, ``tb/keymatch_way_tb.sv``, which sign-off runs with two
+seeds as an extra bench of ``keymatch_way`` for coverage and mutants (not at a release). It drives
+the partition's ports as the interface's partition section gives them and holds the ``mt_`` outputs
+to zero in every cycle that is not the answer cycle of a beat, through resets of four edges in
+mid-traffic, and ``mt_ready`` to the end of the 256-edge clear. The top's testbench cannot see
+those outputs, because the top reads them only when it expects an answer.
