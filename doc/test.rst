@@ -203,10 +203,10 @@ The testbench's checks below tie its runs to facts that a result alone does not 
   away from the faulty row, stored in the faulty bank's slot with the stuck bit at its healthy
   level, must all hit. An inverted or swapped address bit of the segment banks moves one of them
   onto the faulty word, and its lookup misses.
-* The macro models count their clock edges, reads and writes, and keep their last address, in a
-  package of the testbench (``tb/keymatch_activity_pkg.sv``), one row per instance. The
-  testbench places each row by way and macro from its instance path and holds it to the
-  reference model outside resets and BIST runs:
+* The macro models count their clock edges, reads and writes, and keep their last address and
+  the data of their last write, in a package of the testbench (``tb/keymatch_activity_pkg.sv``),
+  one row per instance. The testbench places each row by way and macro from its instance path
+  and holds it to the reference model outside resets and BIST runs:
 
   - a macro may be clocked only within 16 edges of a beat or a held pending entry of its way (a
     beat's last macro edge is its edge 14);
@@ -249,16 +249,29 @@ Case                               Run                 Rule checked
 ``quiet_after_clear``              ``reset`` and       no macro clock edge after ``key_ready`` rises with no beat
                                    ``reset_random``
 ``bist_march_activity``            ``bist``            every segment bank follows its fingerprint bank's March C-
-                                                       access on the same edge, ten reads and ten writes a word
+                                                       access on the same edge, ten reads and ten writes a word.
+                                                       Every macro writes solid words (all bits alike, equal at
+                                                       adjacent addresses), then checkerboard words (adjacent
+                                                       bits and adjacent addresses complementary), each the
+                                                       complement of the word before at its address, and the
+                                                       clear writes zero
 ``bist_behind_traffic``            ``bist``            a run started behind full traffic and held entries: the
                                                        exact March C- sequence at every macro's pins, the clear,
                                                        ``bist_fail`` on the edge on which ``bist_done`` rises
                                                        with a fault placed at run time in one macro of way 2, and
                                                        an empty table and empty entries afterwards
+``bist_fail_bits_every_way``       ``bist``            two runs with one faulty macro in every way, the
+                                                       fingerprint bank in the even ways and then in the odd
+                                                       ways, and macro ``w + 1`` of way ``w`` in its other run.
+                                                       The fail bits read by packet hold exactly the run's eight
+                                                       bits ``9w + m``, and ``bist_fail`` is high as
+                                                       ``bist_done`` rises
 =================================  ==================  ==========================================================
 
-The last case places its fault through ``tb/keymatch_activity_pkg.sv``, which the macro models
-read on every access, beside the faults that a run's plusargs place.
+The last two cases place their faults through ``tb/keymatch_activity_pkg.sv``, which holds a
+fault for each macro and which the macro models read on every access, beside the faults that a
+run's plusargs place. Every way's fingerprint bank is therefore faulty in some sign-off run, not
+only way 1's of the first ``bist_fault`` run.
 
 The partition has a testbench of its own, ``tb/keymatch_way_tb.sv``, which sign-off runs with two
 seeds as an extra bench of ``keymatch_way`` for coverage and mutants (not at a release). It drives
