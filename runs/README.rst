@@ -253,6 +253,30 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - 36,642
      - `release_1_1.rst`_
+   * - 20
+     - fabf4f6
+     - partition and patched top
+     - power breakdown of release 1.1's sign-off runs (``make power_breakdown``): macro clock pins and the flat macro allowance carry 89% of the partition's 80.9 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `power_breakdown.rst`_
+   * - 21
+     - 4820806
+     - all three
+     - bench only: twelve mutant draws (seeds 2 to 5) before and after the new cases, 35 survivors to 15; function group (gate-level simulation included) PASS at all three configurations
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `mutant_draws.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -262,3 +286,5 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _release_1_0.rst: release_1_0.rst
 .. _eco_way_enable.rst: eco_way_enable.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _power_breakdown.rst: power_breakdown.rst
+.. _mutant_draws.rst: mutant_draws.rst
