@@ -292,6 +292,34 @@ and ``mt_data`` to zero in every cycle that is not a beat's answer cycle, and ``
 end of the 256-edge clear. Sign-off counts an extra bench for coverage and mutants, but not at a
 release, so the release draw still rests on the top's bench alone.
 
+Reruns with the new bench
+-------------------------
+
+At commit 4b9af94, whose bench is that of 4820806, sign-off's function group ran at each
+configuration (``signoff run CONFIG --only lock,function -j 3``), and the own checks that read the
+bench ran with it. Each passed, and the figures that they give equal release 1.1's:
+
+=================================  ===========================================================
+Run                                Result
+=================================  ===========================================================
+``keymatch_way`` function group    PASS: bench 15 of 15, gate-level simulation 24 of 24, lines
+                                   and branches 100%, mutants 30 of 30 and 20 of 20
+``keymatch`` function group        PASS: the same counts; bench figures unchanged (throughput
+                                   100%, latency 15, same-way 0.821, BIST 5,391 cycles)
+``keymatch-way_enable`` function   PASS: the same counts
+group
+``make bist_macros``               ``BIST MACROS PASS 73 of 73 in 13 s``
+``make eco_small_ways``            ``pass  way_enable test at WAYS = 5``
+``make eco_own_checks``            scan shift of 54 chains in 806 cycles with no macro clock
+                                   edge, reset X check, SLVT 0.0%, idle power 3.1%, SRAM slack
+                                   26.9 ps; every item PASS
+=================================  ===========================================================
+
+The workload run is unchanged (its window, 951.68 to 4151.68 ns, and its hit share of 72% are
+release 1.1's), so the activity behind the power figures and ``runs/power_breakdown.rst`` holds.
+The gate-level runs include the new scan shift episode, which shifts random bits through the
+final netlists' chains before its reset.
+
 Bench time
 ----------
 

@@ -35,8 +35,19 @@ partition `keymatch_way` (30 checks, 8 release faults), at release 1.0's top `ke
 checks, 9 release faults) and at the patched top `keymatch-way_enable` (32 checks, frozen and
 goals included, 1 release fault). Every own check and flat timing on the patched top, the three
 final equivalence proofs (the patched top against the patched RTL), the BIST of every macro and
-release 1.1's hand-off passed (runs/release_1_1.rst). Commits after 8eb4bd1 change documents and
-run records only. Release 1.0 stays commit 6003ec3 (runs/release_1_0.rst).
+release 1.1's hand-off passed (runs/release_1_1.rst). Release 1.0 stays commit 6003ec3
+(runs/release_1_0.rst).
+
+The bench changed after release 1.1. Commit 4820806 holds the new bench; the design, the
+constraints, the flow and the layouts are release 1.1's. Sign-off's mutant check with seeds 2 to 5
+at all three configurations left 35 survivors with release 1.1's bench, and 20 of them now fail new
+cases written from the interface and the plan, among them a testbench of the partition alone
+(runs/mutant_draws.rst). With the new bench, sign-off's function group (design, bench, gate-level
+simulation, coverage and mutants) passed at the partition, at release 1.0's top and at the patched
+top, as did the BIST of every macro, the `WAYS = 5` test and the patched top's own checks, with
+idle power at 3.1% and SRAM slack at 26.9 ps as at the release (runs/mutant_draws.rst). Release
+1.1's figures below still hold; these reruns changed none of the figures that they give.
+runs/power_breakdown.rst splits release 1.1's power by macro pin, cell class and top unit.
 
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
 one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
@@ -87,8 +98,12 @@ equal release 1.0's.
   a typical-only timing view, so every slack through a macro is an estimate.
 - The `WAY_ENABLE` cases run inside release 1.0's bench runs, since sign-off allows 12, and the
   case of ways at or above `WAYS` runs only at `WAYS = 5` outside sign-off
-  (`make eco_small_ways`). A review draw of mutants (`--seed 2`) left three survivors in
-  release 1.0 logic that have no better test yet.
+  (`make eco_small_ways`).
+- Fifteen mutants of the review draws (seeds 2 to 5) still survive. No stimulus that the interface
+  allows changes a port or a watched macro pin for any of them; runs/mutant_draws.rst gives each
+  reason, which rests on reading and on simulation traces, not on a proof. One of them, a stage
+  clock gate held open inside a way, changes activity alone and is checked by nothing. The
+  partition's own bench counts for mutants and coverage, but not at a release.
 
 Not checked at all: antenna rules (the kit has none), electromigration, dynamic IR drop and
 crosstalk (no tool here runs them), the macros' own layouts (black boxes, checked at their pins),
@@ -118,6 +133,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
 | `make handoff` | release 1.1's views: GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of the partition (release 1.0's) and of the patched top, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
+| `make power_breakdown` | release 1.1's power by macro pin, cell class and top unit, and the macros' duty, from the sign-off runs in `build/signoff` (runs/power_breakdown.rst) |
 | `make drc_draws` | DRC of four more window draws at the partition and at the patched top, with the windows that all draws covered |
 
 Build results go to `build/`, which may be a link to a cache folder.
