@@ -235,7 +235,7 @@ targeted case, and were identical.
        lengths from 49 to 64 gives a shared bucket (the bench's own search and a separate check
        agree), and bytes past an entry's length are not defined by the interface.
    * - ``keymatch_way`` s5 #11
-     - ``s5_insert`` stuck at 1 in the key pipe's load enable
+     - ``s5_insert`` stuck at 1 in the enable of the key pipe's stage 6 clock gate
      - ``key_6`` then loads on every edge, but it is read only in cycles where the original also
        loaded it on the edge before, so it holds the same value whenever it is read.
    * - ``keymatch_way`` s2 #106
@@ -351,9 +351,10 @@ Not done
   "no survivor". Each is in the table above with the reason that no legal stimulus can observe
   it. The reasons rest on reading the RTL and on trace comparisons in simulation; no formal proof
   of any of them was run.
-* The stage 6 clock gate of the fingerprint stage (s2 #9) changes activity alone, inside a way.
-  No check of what that gate must stop can be made from the ports or the macro pins, and the
-  bench may not look inside the design, so the mutant stands unanswered.
+* Two mutants hold a stage clock gate open: the fingerprint stage's stage 6 gate (``keymatch`` s2
+  #9) and the key pipe's stage 6 gate (``keymatch_way`` s5 #11, through its enable). Each changes
+  activity alone, inside a way. No check of what these gates must stop can be made from the ports
+  or the macro pins, and the bench may not look inside the design, so both stand unanswered.
 * The partition's own bench counts for mutants and coverage but not at a release. At the top and
   at the patched top the same kinds of reset mutants stay invisible (s5 #100 and #101).
 * The segment 3 forged-entry case covers the 18 key bits whose two keys can share a bucket. A

@@ -101,8 +101,9 @@ equal release 1.0's.
   (`make eco_small_ways`).
 - Fifteen mutants of the review draws (seeds 2 to 5) still survive. No stimulus that the interface
   allows changes a port or a watched macro pin for any of them; runs/mutant_draws.rst gives each
-  reason, which rests on reading and on simulation traces, not on a proof. One of them, a stage
-  clock gate held open inside a way, changes activity alone and is checked by nothing. The
+  reason, which rests on reading and on simulation traces, not on a proof. Two of them hold a
+  stage clock gate open inside a way (the key pipe's stage 6 and the fingerprint stage's stage
+  6), which changes activity alone; nothing checks them. The
   partition's own bench counts for mutants and coverage, but not at a release.
 
 Not checked at all: antenna rules (the kit has none), electromigration, dynamic IR drop and
