@@ -102,24 +102,31 @@ longest sets the shift length, 742 cycles (734 at release 1.0). The reset synchr
 and the ``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so
 they stay off the chains.
 
-===================  ===================  ===================  ==============================
-Pin or gate          Shift                Capture              Functional and BIST
-===================  ===================  ===================  ==============================
-``test_mode``        1                    1                    0
-``scan_en``          1                    0                    0
-``rst_n``            1                    1                    as in ``interface.rst``
-``clk``              up to 100 MHz        pulses at the shift  640 ps
-                                          period
-clock gates          open                 open                 by their enables
-macro clock gate     closed               open                 open
-other inputs         held                 pattern values       functional
-===================  ===================  ===================  ==============================
+=========================  ===================  ===================  ==============================
+Pin, gate or edge          Shift                Capture              Functional and BIST
+=========================  ===================  ===================  ==============================
+``test_mode``              1                    1                    0
+``scan_en``                1                    0                    0
+``rst_n``                  1                    1                    as in ``interface.rst``
+``clk``                    up to 100 MHz        pulses at the shift  640 ps
+                                                period
+clock gates (1.1)          open                 open                 by their enables
+macro clock gate (1.1)     closed               open                 open
+macro edges (contract)     none                 at least on every    at least on every access
+                                                access
+other inputs               held                 pattern values       functional
+=========================  ===================  ===================  ==============================
+
+The rows marked 1.1 give release 1.1's gates. The contract row is what the testbench checks and
+what any clocking of the macros must meet, release 1.1's or one with a gate per macro. An access
+is an edge on which the macro's chip enable is set, so it reads or writes.
 
 ``test_mode`` drives the test enable of every clock gate except the one in front of each way's
 macros. That gate has its test enable tied low and is enabled by ``scan_en`` low, so the macros
 get no clock edge while the chains shift and keep their contents from one pattern to the next. In
-capture they are clocked, and their enable, write, address and data inputs come from the loaded
-flops.
+capture release 1.1 clocks them on every pulse, and their enable, write, address and data inputs
+come from the loaded flops. A clocking that gates each macro with its own chip enable clocks it in
+capture only where the loaded enable is set, which meets the same contract.
 
 A test runs as follows:
 
@@ -205,25 +212,43 @@ The testbench's checks below tie its runs to facts that a result alone does not 
   onto the faulty word, and its lookup misses.
 * The macro models count their clock edges, reads and writes, and keep their last address and
   the data of their last write, in a package of the testbench (``tb/keymatch_activity_pkg.sv``),
-  one row per instance. The testbench places each row by way and macro from its instance path
-  and holds it to the reference model outside resets and BIST runs:
+  one row per instance. The testbench places each row by way and macro from its instance path.
 
-  - a macro may be clocked only within 16 edges of a beat or a held pending entry of its way (a
-    beat's last macro edge is its edge 14);
+  The macro clocks are held to a contract rather than to release 1.1's gates, so that a clocking
+  with a gate per macro, enabled by the macro's own chip enable and ``scan_en`` low, passes too:
+
+  - every read and every write falls on exactly its due edge, with its address and data;
+  - no macro is clocked later than 16 edges (the activity horizon) after its way's last beat or
+    held pending entry;
+  - no macro is clocked while ``scan_en`` is high, whatever the bank enables hold;
+  - in a BIST run every macro's pins show March C-;
+  - an edge on which a macro neither reads nor writes is neither required nor an error.
+
+  Outside resets and BIST runs the testbench holds every macro to the reference model on every
+  edge:
+
+  - a macro clock edge more than 16 edges after a beat or a held pending entry of its way fails
+    (a beat's last access is on its edge 14);
   - once 16 edges pass with no beat, every macro has made exactly the accesses that the beats
     call for since the last such point. A lookup, an accepted insert or delete and a read entry
     read the fingerprint bank, and a direct metadata write and a write-back write it. Segment
     bank ``(k, s)`` is read only for a lookup whose slot ``s`` passes the prefilter and whose key
     is longer than ``16k`` bytes, and written by an insert into slot ``s`` of such a length;
-  - on an edge that follows another edge, the fingerprint bank's address is the bucket of the
-    way's last beat, or of the entry that the slot six edges earlier writes back.
+  - every read and write of the fingerprint bank is at the bucket of the slot six edges earlier,
+    which is the way's beat in that slot or the entry that the slot writes back.
 
   The model does not follow the write-backs between a BIST start and the engine's flush, so the
-  counts start afresh when a run ends and when ``key_ready`` rises after a reset. These rules
-  catch the partition's mutants that change only activity (a root clock gate held open, beat
-  registers loaded on every edge, extra fingerprint and segment reads). With them the function
-  checks at commit 7ca31b5 caught every mutant of the sign-off draw at both levels
-  (``runs/top_signoff.rst``).
+  counts start afresh when a run ends and when ``key_ready`` rises after a reset. Segment bank
+  addresses are checked in the lone-beat case, and write data at the pins only in BIST runs.
+  Elsewhere a wrong address or word shows in later results. The shift and BIST parts of the
+  contract are checked by the cases below.
+
+  These rules catch the partition's mutants that change when or how often a macro is clocked or
+  accessed (a root clock gate held open, extra fingerprint and segment reads). A mutant that
+  changes only what a macro's pins show on edges without an access, such as beat registers
+  loaded on every edge, is outside the contract, since only release 1.1's extra edges show it.
+  At commit 7ca31b5, whose address rule also covered such edges, the function checks caught every
+  mutant of the sign-off draw at both levels (``runs/top_signoff.rst``).
 
 Further cases hold the design to rules of the interface and the plan that no result shows:
 
@@ -238,8 +263,13 @@ Case                               Run                 Rule checked
                                                        holds all of its bytes under its length and fingerprint
 ``merged_insert_versions``         ``collide``         every insert adds one to the slot's version, when three
                                                        inserts merge in either pending entry of every way
-``lone_beat_stages``               ``isolated``        a lone beat keeps its way's macros clocked on edges 4 to
-                                                       12
+``lone_beat_stages``               ``isolated``        a lone 64-byte insert and then a lone lookup of its key
+                                                       read the fingerprint bank on edge 6 and reach segment bank
+                                                       ``(k, s)`` of its slot on edge 8 + ``k``, and the insert's
+                                                       write-back writes the fingerprint bank on edge 8. Each
+                                                       macro is clocked on those edges, at the key's bucket, and
+                                                       the fingerprint bank and the slot's segment banks access
+                                                       nothing on other edges
 ``segment_addresses_held``         ``isolated``        segment banks keep the last lookup's bucket while read
                                                        entries, deletes and metadata writes pass
 ``writebacks_behind_metadata``     ``same_way``        held entries are written back in the idle slots after
@@ -248,6 +278,14 @@ Case                               Run                 Rule checked
                                    ``reset_random``    normal traffic
 ``quiet_after_clear``              ``reset`` and       no macro clock edge after ``key_ready`` rises with no beat
                                    ``reset_random``
+``scan_enable_over_accesses``      ``reset`` and       ``scan_en`` and ``test_mode`` raised at the shift period
+                                   ``reset_random``    for 16 edges with bank enables set, once behind an insert
+                                                       and three lookups sent on the edges just before and once
+                                                       200 edges into a BIST run. No macro clock edge while
+                                                       ``scan_en`` is high, and at least one access due in that
+                                                       time (from the model for the beats, and from March C-,
+                                                       which accesses every macro on every edge of a run). Then
+                                                       a reset and normal traffic
 ``bist_march_activity``            ``bist``            every segment bank follows its fingerprint bank's March C-
                                                        access on the same edge, ten reads and ten writes a word.
                                                        Every macro writes solid words (all bits alike, equal at
