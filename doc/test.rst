@@ -316,4 +316,7 @@ seeds as an extra bench of ``keymatch_way`` for coverage and mutants (not at a r
 the partition's ports as the interface's partition section gives them and holds the ``mt_`` outputs
 to zero in every cycle that is not the answer cycle of a beat, through resets of four edges in
 mid-traffic, and ``mt_ready`` to the end of the 256-edge clear. The top's testbench cannot see
-those outputs, because the top reads them only when it expects an answer.
+those outputs, because the top reads them only when it expects an answer. It also raises
+``scan_en`` and ``test_mode`` at the shift period over an insert and two lookups, from before the
+edge that takes the insert until after the last answer, and fails on any macro clock edge in that
+time.
