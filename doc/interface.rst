@@ -343,7 +343,10 @@ BIST_FAIL0 to BIST_FAIL2        0                   fail bits of the last run th
 
 The ``bist_fail`` port is the OR of the fail bits, which the ways load when they finish. It
 clears when the BIST start's own result is formed, 14 edges after the edge that accepts the
-start, not on that edge. ``bist_done`` and ``bist_fail`` are low after reset.
+start, not on that edge. A way finishes on the edge after the one that writes the last word of
+its clear, and its fail bits reach ``bist_fail`` on that edge, which can be a few edges ahead of
+``bist_done`` for a way whose pipeline drained sooner than the last one's. ``bist_done`` and
+``bist_fail`` are low after reset.
 
 Reset
 -----
@@ -353,17 +356,17 @@ rising edges of ``clk``, with the clock running. Its release passes a two-flop s
 inside.
 
 ``key_ready`` and ``res_valid`` are low from the fall of ``rst_n``, without waiting for a clock
-edge, so no beat is accepted while the reset is asserted. The other result fields are cleared on
-the next rising edge. Beats in flight when the reset falls give no result. The reset clears
-the pending entries, the registers (to their reset values), ``bist_done`` and ``bist_fail``,
-and stops a BIST run. It does not clear the macros itself; instead, after its release every way
-writes zero to all 256 metadata words of its fingerprint bank. ``key_ready`` rises once every
-way has finished this clear, on exactly the 262nd rising edge after the first edge that samples
-``rst_n`` high, and so within 300 cycles. A release inside the setup and hold window of an edge
-may be sampled by that edge or by the next one, so ``key_ready`` can then rise one edge later
-than a release well ahead of that edge would give. The first beat accepted is the one presented
-in the first cycle in which ``key_ready`` is high; any beat presented before is dropped without
-a result.
+edge, so no beat is accepted while the reset is asserted. The other result fields, ``bist_done``
+and ``bist_fail`` are cleared on the next rising edge. Beats in flight when the reset falls give no
+result. The reset clears the pending entries, the registers (to their reset values), ``bist_done``
+and ``bist_fail``, and stops a BIST run. It does not clear the macros itself; instead, after its
+release every way writes zero to all 256 metadata words of its fingerprint bank. ``key_ready``
+rises once every way has finished this clear, on exactly the 262nd rising edge after the first edge
+that samples ``rst_n`` high, and so within 300 cycles. A release inside the setup and hold window
+of an edge may be sampled by that edge or by the next one, so ``key_ready`` can then rise one edge
+later than a release well ahead of that edge would give. The first beat accepted is the one
+presented in the first cycle in which ``key_ready`` is high; any beat presented before is dropped
+without a result.
 
 Cases where requests meet
 -------------------------

@@ -73,7 +73,7 @@ failed it.
 
 The test is not among the sign-off bench's runs in ``designs/keymatch.json``, because that bench
 already has the twelve runs that sign-off allows. Time is no obstacle, since one such run
-simulates in 0.1 s and the twelve take 2.6 s of the 40 s budget. The two ``bist_fault`` runs keep
+simulates in 0.1 s and the twelve take 3.9 s of the 40 s budget. The two ``bist_fault`` runs keep
 a faulty fingerprint bank and a faulty segment bank in the sign-off checks.
 
 Scan
@@ -198,6 +198,12 @@ The testbench's checks below tie its runs to facts that a result alone does not 
 * After every reset, ``key_ready`` must rise on exactly the edge that ``interface.rst`` gives
   under Reset. The testbench releases ``rst_n`` a quarter period ahead of an edge, well clear of
   its setup window, so the extra edge that a release inside that window may cost never applies.
+* ``bist_done`` and ``bist_fail`` are compared with the model on every edge, from the first edge
+  after ``rst_n`` falls. The model clears ``bist_fail`` 14 edges after the BIST start, adds a
+  way's fail bits on the edge after its last clear write and raises ``bist_done`` with the last
+  way. The testbench sees that write at the fingerprint bank's pins, as the last of 256 writes in
+  a row from address 0 that an edge without an access follows. Every run must end at least 5,376
+  and under 5,500 cycles after its start.
 * A BIST fault run that confines the stuck bit to one row of a segment bank (``+ram_stuck_row``)
   ends with a check of the address map in the plan. Entries in the eight buckets one address bit
   away from the faulty row, stored in the faulty bank's slot with the stuck bit at its healthy
@@ -266,9 +272,16 @@ Case                               Run                 Rule checked
                                                        The fail bits read by packet hold exactly the run's eight
                                                        bits ``9w + m``, and ``bist_fail`` is high as
                                                        ``bist_done`` rises
+``bist_fail_each_way``             ``bist``            eight runs with one faulty macro in one way alone, ways 0
+                                                       to 7 in turn, so that no way's fail input to the
+                                                       collector hides behind another's. The fail bits read by
+                                                       packet hold exactly the run's bit. In four runs the last
+                                                       beat ahead of the start is an insert into the next way,
+                                                       so the faulty way finishes first and ``bist_fail`` must
+                                                       rise ahead of ``bist_done``
 =================================  ==================  ==========================================================
 
-The last two cases place their faults through ``tb/keymatch_activity_pkg.sv``, which holds a
+The last three cases place their faults through ``tb/keymatch_activity_pkg.sv``, which holds a
 fault for each macro and which the macro models read on every access, beside the faults that a
 run's plusargs place. Every way's fingerprint bank is therefore faulty in some sign-off run, not
 only way 1's of the first ``bist_fault`` run.
