@@ -292,3 +292,9 @@ the partition's ports as the interface's partition section gives them and holds 
 to zero in every cycle that is not the answer cycle of a beat, through resets of four edges in
 mid-traffic, and ``mt_ready`` to the end of the 256-edge clear. The top's testbench cannot see
 those outputs, because the top reads them only when it expects an answer.
+
+Each seed of the partition's testbench ends with two BIST runs behind traffic, the first with one
+macro reading a bit stuck and the second with none. ``bist_done`` must fall within two cycles of
+``bist_start`` and stay low for at least 5,000 cycles, and once it is high ``bist_fail`` must hold
+exactly the faulty macro's bit, and then no bit. The interface gives no level for ``bist_fail``
+while a run is on, so it is not judged then.
