@@ -73,7 +73,7 @@ failed it.
 
 The test is not among the sign-off bench's runs in ``designs/keymatch.json``, because that bench
 already has the twelve runs that sign-off allows. Time is no obstacle, since one such run
-simulates in 0.1 s and the twelve take 3.9 s of the 40 s budget. The two ``bist_fault`` runs keep
+simulates in 0.1 s and the twelve take 4.4 s of the 40 s budget. The two ``bist_fault`` runs keep
 a faulty fingerprint bank and a faulty segment bank in the sign-off checks.
 
 Scan
