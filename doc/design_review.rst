@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice against the requirements, from the requirements and the plan
 alone, again after the first synthesis, and the landed files once more after sign-off. The
-change of release 1.1 was reviewed on its own. Each finding below is a case that was worked
+change of release 1.1 and the plan of release 1.2 were each reviewed on their own. Each finding below is a case that was worked
 through step by step and that failed on the plan or files as they then stood. The table keeps
 the case, its severity, the fix now in the design (or why there is none) and the test or run that
 covers it. Where a covering test is not built yet, the entry says so.
@@ -343,3 +343,72 @@ cover the register's behaviour and the ECO flow, and E5 was found by the patched
      - medium
      - The way's own bit gates its update and its wake.
      - the bench's activity checks (``test.rst``), which caught the fault in 7 of 12 runs
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 gates each macro's clock with that macro's own chip enable, in place of the one SRAM
+gate per way, to recover the power that the macros' clock pins draw on edges without an access
+(``runs/power_breakdown.rst``). The plan was read against the requirements, the architecture,
+release 1.1's power breakdown, the partition RTL, the clock tree stage and the testbench's
+activity checks. The power figures were found sound (about 47.5 mW per partition and 425 mW at
+the top). The testbench is locked before the RTL changes, so P1 and P3 are fixed in the testbench
+on release 1.1. P2, P4 and P5 belong to the release 1.2 change itself and are covered by its runs,
+which have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The lone-beat case required every macro of the way to be clocked on edges 4 to 12 of a lone
+       beat, which is where release 1.1's SRAM gate is open. With a gate per macro a lone insert
+       clocks the fingerprint bank on edges 6 and 8 and segment bank ``(k, s)`` on edge 8 + ``k``
+       only, and the case stopped at "macro 0 of way 7 not clocked on edge 4".
+     - blocking
+     - The testbench checks the macro clocks as a contract (``test.rst``, Testbench checks): every
+       access on its due edge, none past the activity horizon, none in shift, March C- in BIST,
+       and no edge required without an access.
+     - the testbench on release 1.1 and on a trial of the per-macro gates, and the mutant draws
+       at seeds 1 to 5 (``runs/bench_contract.rst``, ``runs/mutant_draws.rst``)
+   * - P2
+     - Gates placed beside the macros put every macro clock one gate delay late (about 66 to 73 ps
+       at SS and 33 to 37 ps at FF for ICGx4 into a macro pin). The worst read path (26.9 ps)
+       would go to about -40 ps, and the macro inputs would lose about 35 ps of hold at FF. The
+       clock tree stage would also take the first macro's gate as the one SRAM gate.
+     - high
+     - Release 1.1's separate SRAM branch is kept. The nine gates sit beside the root gate, each
+       drives its own branch aimed at the macro pins, and the stage finds each gate by query from
+       its macro's clock pin.
+     - release 1.2's run record (macro latency against the register mean at SS and FF, read slack
+       at SS, macro input hold at FF) and the partition's equivalence proof; not run yet
+   * - P3
+     - The testbench drains before it shifts, and the RTL has no scan multiplexers, so every bank
+       enable is low during a shift and a gate enable without its ``scan_en`` term changes
+       nothing that the testbench saw.
+     - medium
+     - A case raises ``scan_en`` with ``test_mode`` while accesses are due, behind traffic and in
+       a BIST run, and fails on any macro clock edge while it is high.
+     - ``scan_enable_over_accesses`` in the ``reset`` and ``reset_random`` runs and its twin in the
+       partition testbench, passing on release 1.1 and on the trial and failing on the trial
+       without the ``scan_en`` term (``runs/bench_contract.rst``)
+   * - P4
+     - The SRAM slack script lifts the ``scan_en`` case analysis and would time a one-cycle path
+       from the 384 ps input delay into nine gate enables whose clock arrives early.
+     - medium
+     - The gate enables are timed from the bank enable registers, and ``scan_en`` keeps the
+       multicycle of its scan-enable tree, because it changes at least 10 ns ahead of an edge.
+     - the SRAM slack script's report in release 1.2's runs, naming the gate enable paths from the
+       bank enable registers; not run yet
+   * - P5
+     - The release faults ``sram_gate_open_in_shift`` and ``sram_clock_cut`` plant their edits on
+       the SRAM gate that release 1.2 removes, so they would match nothing and the faults check
+       would fail at the release bar.
+     - medium
+     - Both faults move to one macro's own gate in the same change as the RTL.
+     - each seen to fail its own check again, and release 1.2's faults check; not run yet
