@@ -317,9 +317,13 @@ Case                               Run                 Rule checked
                                                        beat ahead of the start is an insert into the next way,
                                                        so the faulty way finishes first and ``bist_fail`` must
                                                        rise ahead of ``bist_done``
+``bist_fail_every_macro``          ``bist``            one run with all 72 macros faulty at once. The fail bits
+                                                       read by packet must all be set, and ``bist_fail`` must
+                                                       be high as ``bist_done`` rises, so no fail bit held at 0
+                                                       can hide behind the other macros of its way
 =================================  ==================  ==========================================================
 
-The last three cases place their faults through ``tb/keymatch_activity_pkg.sv``, which holds a
+The last four cases place their faults through ``tb/keymatch_activity_pkg.sv``, which holds a
 fault for each macro and which the macro models read on every access, beside the faults that a
 run's plusargs place. Every way's fingerprint bank is therefore faulty in some sign-off run, not
 only way 1's of the first ``bist_fault`` run.
@@ -333,6 +337,12 @@ those outputs, because the top reads them only when it expects an answer. It als
 ``scan_en`` and ``test_mode`` at the shift period over an insert and two lookups, from before the
 edge that takes the insert until after the last answer, and fails on any macro clock edge in that
 time.
+
+The partition's testbench drives the bucket and fingerprint ports itself, so it can place two
+keys in one bucket with one length and fingerprint, which the top's hash allows only for a few
+key bits. For every one of the 512 key bits it inserts a 64-byte key with the bit clear and then
+looks up the same key with the bit set, and the lookup must miss. A bit of the key pipeline or
+of a segment's write-data register stuck at either level makes it hit.
 
 Each seed of the partition's testbench ends with two BIST runs behind traffic, the first with one
 macro reading a bit stuck and the second with none. ``bist_done`` must fall within two cycles of
