@@ -284,6 +284,10 @@ Case                               Run                 Rule checked
                                    ``reset_random``    normal traffic
 ``quiet_after_clear``              ``reset`` and       no macro clock edge after ``key_ready`` rises with no beat
                                    ``reset_random``
+``reset_when_quiet``               ``reset`` and       a reset of a table that holds an entry in every way and
+                                   ``reset_random``    has had no beat for longer than the activity horizon, so
+                                                       that no way's clock is running when ``rst_n`` falls. Every
+                                                       entry must be gone once ``key_ready`` rises
 ``scan_enable_over_accesses``      ``reset`` and       ``scan_en`` and ``test_mode`` raised at the shift period
                                    ``reset_random``    for 16 edges with bank enables set, once behind an insert
                                                        and three lookups sent on the edges just before and once

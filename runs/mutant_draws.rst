@@ -344,6 +344,94 @@ Run                        Release 1.1    Now
 **Total**                  2.4 s          3.6 s
 =========================  =============  =========
 
+Draws at seed 1
+---------------
+
+Sign-off's mutant check then ran with ``--seed 1`` at the three configurations, on the bench of
+commit be62d3a (round ``d``), and the draws at seeds 2 to 5 were repeated on that bench. Seed 1
+left three survivors at the partition and four at each top. Two of them are seen by new cases,
+and five change nothing that a legal stimulus can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Draw and number
+     - Mutant
+     - Verdict
+   * - ``keymatch`` and patched top s1 #0
+     - way 3's fail bit of macro 7 stuck at 0
+     - Caught by ``bist_fail_every_macro`` (``bist``), one run with all 72 macros faulty:
+       ``ERROR edge 76270: BIST fail bits fffffffffbffffffff after a run with every macro faulty,
+       expected ffffffffffffffffff``, after the register read of BIST_FAIL0 has failed on its data
+       (``fffffffb``). The other BIST cases make one macro per way faulty, and in this seed
+       none of them picked macro 7 of way 3.
+   * - ``keymatch_way`` s1 #5
+     - key pipe bit ``key_9[109]`` (byte 61, bit 5) stuck at 1
+     - Caught by the partition bench's one-bit twins (seed 2): ``ERROR cycle 1290: mt_hit 10
+       mt_busy 0 mt_data 00000000, expected 00 0 00000000 (answer)``. At the top no pair of
+       lengths puts two keys one bit apart there into one bucket (bit 493 is not among the 18 of
+       the forged-entry case), so the top's bench cannot see it and the release draw, which
+       counts the top's bench alone, still does not.
+   * - ``keymatch_way`` s1 #19
+     - a lookup is taken while the way is blocked (``!blocked`` stuck at 1 in ``is_lookup``)
+     - ``blocked`` is high only during the post-reset clear and from the edge after a BIST start
+       until ``bist_done`` rises. The interface keeps ``lk_valid`` low in both windows, and the
+       beat registers are held clear during the way's reset, so no lookup ever meets a blocked
+       way. At the top, lookups in the BIST window are answered by the top and never reach a way.
+   * - ``keymatch_way`` s1 #102
+     - ``beat_any`` stuck at 1, so the fingerprint stage 5 gate stays open
+     - The gate clocks slot, entry, length and fingerprint of stage 5, which then load on every
+       edge. They are read only by stage 6, whose gate opens on a stage 5 valid bit, and that bit
+       is set only on an edge that the original gate also clocked. Activity alone changes, inside
+       the way, as for the stage 6 gate of ``keymatch`` s2 #9.
+   * - ``keymatch`` and patched top s1 #15
+     - test enable inverted at way 4's stage 3 load gate
+     - The gate opens on every edge in functional use and follows its enable in test mode. Stage
+       3 loads stage 2's bucket and ``key_9``, which change only on an edge that makes stage 3's
+       enable true on the next one, so each register holds the same value whenever a read or a
+       write uses it. After a BIST run the write-data register takes the key instead of the last
+       pattern, one edge after the last compare has taken the pattern. The stage 3 banks differ
+       only on edges without an access, which the contract leaves open, and the RTL carries no
+       scan chain for test mode to break.
+   * - ``keymatch`` and patched top s1 #92
+     - way 7 never flushes its pending entries at BIST
+     - As for ``keymatch`` s4 #24: the way gets no beat from the BIST start on, so both entries
+       are written back in the free slots of the drain, before the march. Only the ready and
+       order flags differ, and they are rewritten before a later update reads them.
+   * - ``keymatch`` and patched top s1 #101
+     - way 5 flushes its pending entries from the first drain cycle
+     - As for ``keymatch_way`` s3 #10: the last beat ahead of the start reads its entries at
+       stage 6 no later than the first drain cycle, and the flush takes effect on the edge after
+       it. The write-back that the flush cuts short still writes the bank, and the march
+       overwrites every word.
+
+The one-bit twins also catch ``keymatch_way`` s5 #18 (``key_8[233]`` stuck at 0), which the table
+of survivors above gives as unobservable at the top; with the partition bench rebuilt on the new
+cases it fails in both seeds (``ERROR cycle 1282: mt_hit 10 ...``). The key pipe inversions stay
+unobservable, since an inverted bit is written and compared alike.
+
+The draws at seeds 2 to 5 on the bench of be62d3a left the survivors of round ``c`` and one more,
+``keymatch`` s3 #94: way 2's root gate enable no longer forced on by ``!rst_n``. Round ``c``
+caught it in the ``reset`` run, but only because one of its resets happened to fall on an idle way
+2. Cases added since then changed the random stream, and in round ``d`` every reset found way 2
+still busy, so the way's own activity kept its clock. A new case, ``reset_when_quiet`` in the
+``reset`` and ``reset_random`` runs, inserts an entry into every way, lets the table go quiet for
+longer than the activity horizon and then resets it. Way 2's clock then stays off through the
+reset, its clear never runs, and its entry survives:
+``ERROR edge 7477: mismatch on the result of a read entry accepted on edge 7462: expected hit 1
+index 4a8 tag 447f cfg 1 data 00000000, got hit 1 index 4a8 tag 447f cfg 1 data 80ba3d26``.
+
+
+With the three new cases (commits b2be620 and the quiet-table reset after it), sign-off's bench,
+design and coverage groups passed at ``keymatch`` and ``keymatch_way`` with lines and branches at
+100% (485 and 182 points at the top, 214 and 80 at the partition), and the bench passed at the
+patched top with the regenerated ``eco/tb.patch``. The workload's figures are unchanged
+(``bench_load_start_ns=951.68``, ``bench_load_end_ns=4151.7``, ``bench_hit_pct=72``), as are the
+BIST cycles (5,391). Timed one run at a time, best of three, next to the bench of be62d3a on the
+same loaded machine, the twelve runs take 5.37 s against 5.23 s; the ``bist`` run gains one BIST
+run and the ``reset`` runs one reset. The partition's own bench gains about 1,030 cycles a seed.
+
 Not done
 --------
 
@@ -356,7 +444,11 @@ Not done
   activity alone, inside a way. No check of what these gates must stop can be made from the ports
   or the macro pins, and the bench may not look inside the design, so both stand unanswered.
 * The partition's own bench counts for mutants and coverage but not at a release. At the top and
-  at the patched top the same kinds of reset mutants stay invisible (s5 #100 and #101).
+  at the patched top the same kinds of reset mutants stay invisible (s5 #100 and #101), and so
+  do stuck key pipe bits of segment 3 outside the 18 that the forged-entry case reaches
+  (``keymatch_way`` s1 #5 and s5 #18 are caught by the partition's bench alone).
+* A mutant that round ``c`` caught by chance (``keymatch`` s3 #94) survived round ``d``. Other
+  cases that depend on where a random reset falls may do the same; only this one was found.
 * The segment 3 forged-entry case covers the 18 key bits whose two keys can share a bucket. A
   stuck bit at one of the other 110 can only be seen through bytes that the interface leaves
   undefined.
