@@ -407,8 +407,9 @@ and five change nothing that a legal stimulus can show.
        overwrites every word.
 
 The one-bit twins also catch ``keymatch_way`` s5 #18 (``key_8[233]`` stuck at 0), which the table
-of survivors above gives as unobservable at the top; with the partition bench rebuilt on the new
-cases it fails in both seeds (``ERROR cycle 1282: mt_hit 10 ...``). The key pipe inversions stay
+of survivors above gives as unobservable at the top. Sign-off's draw at ``keymatch_way`` seed 5,
+rerun on the new bench, leaves only #11 (``ERROR cycle 1282: mt_hit 10 mt_busy 0 mt_data
+00000000, expected 00 0 00000000 (answer)`` for #18). The key pipe inversions stay
 unobservable, since an inverted bit is written and compared alike.
 
 The draws at seeds 2 to 5 on the bench of be62d3a left the survivors of round ``c`` and one more,
@@ -422,8 +423,22 @@ reset, its clear never runs, and its entry survives:
 ``ERROR edge 7477: mismatch on the result of a read entry accepted on edge 7462: expected hit 1
 index 4a8 tag 447f cfg 1 data 00000000, got hit 1 index 4a8 tag 447f cfg 1 data 80ba3d26``.
 
+The draws that lost a survivor were rerun on the new bench
+(``signoff run CONFIG --only mutants --seed N -j 4``):
 
-With the three new cases (commits b2be620 and the quiet-table reset after it), sign-off's bench,
+==============================  ================================  =================================
+Draw                            Survivors on be62d3a               Survivors now
+==============================  ================================  =================================
+``keymatch_way`` s1             #5, #19, #102                     #19, #102
+``keymatch`` s1                 #0, #15, #92, #101                #15, #92, #101
+``keymatch-way_enable`` s1      #0, #15, #92, #101                #15, #92, #101
+``keymatch`` s3                 #21, #94                          #21
+``keymatch_way`` s5             #11, #18                          #11
+==============================  ================================  =================================
+
+The other repeated draws left exactly round ``c``'s survivors, whose reasons stand above.
+
+With the three new cases (commits b2be620 and 352457b), sign-off's bench,
 design and coverage groups passed at ``keymatch`` and ``keymatch_way`` with lines and branches at
 100% (485 and 182 points at the top, 214 and 80 at the partition), and the bench passed at the
 patched top with the regenerated ``eco/tb.patch``. The workload's figures are unchanged
@@ -450,8 +465,8 @@ Not done
 * A mutant that round ``c`` caught by chance (``keymatch`` s3 #94) survived round ``d``. Other
   cases that depend on where a random reset falls may do the same; only this one was found.
 * The segment 3 forged-entry case covers the 18 key bits whose two keys can share a bucket. A
-  stuck bit at one of the other 110 can only be seen through bytes that the interface leaves
-  undefined.
+  stuck bit at one of the other 110 can only be seen at the top through bytes that the interface
+  leaves undefined. The partition's bench sees every one of the 512 bits.
 * The check that ``bist_fail`` is high on the edge on which ``bist_done`` rises places its fault
   in way 2 only, so it covers way 2's collector logic. The reference model allows ``bist_fail``
   two edges of lag, which is looser than the interface; the exact check sits in the new case.
