@@ -241,16 +241,22 @@ The testbench's checks below tie its runs to facts that a result alone does not 
     bank ``(k, s)`` is read only for a lookup whose slot ``s`` passes the prefilter and whose key
     is longer than ``16k`` bytes, and written by an insert into slot ``s`` of such a length;
   - every read and write of the fingerprint bank is at the bucket of the slot six edges earlier,
-    which is the way's beat in that slot or the entry that the slot writes back.
+    which is the way's beat in that slot or the entry that the slot writes back;
+  - every read and write of segment bank ``(k, s)`` is at the bucket of the beat 8 + ``k`` edges
+    earlier, and every write stores key bytes ``16k`` to ``16k + 15`` of an insert into slot
+    ``s`` accepted on that edge, as the plan places them. Bytes at and above the key's length
+    have no stored value and are not compared.
 
   The model does not follow the write-backs between a BIST start and the engine's flush, so the
-  counts start afresh when a run ends and when ``key_ready`` rises after a reset. Segment bank
-  addresses are checked in the lone-beat case, and write data at the pins only in BIST runs.
-  Elsewhere a wrong address or word shows in later results. The shift and BIST parts of the
+  counts start afresh when a run ends and when ``key_ready`` rises after a reset. The metadata
+  words that the fingerprint bank writes are compared at the pins only in BIST runs. Elsewhere a
+  wrong word shows in later read entries and lookups. The shift and BIST parts of the
   contract are checked by the cases below.
 
   These rules catch the partition's mutants that change when or how often a macro is clocked or
-  accessed (a root clock gate held open, extra fingerprint and segment reads). A mutant that
+  accessed (a root clock gate held open, extra fingerprint and segment reads), and a key pipeline
+  bit inverted or stuck, which acts alike on the stored and the compared key and so changes no
+  result. A mutant that
   changes only what a macro's pins show on edges without an access, such as beat registers
   loaded on every edge, is outside the contract, since only release 1.1's extra edges show it.
   At commit 7ca31b5, whose address rule also covered such edges, the function checks caught every
