@@ -256,9 +256,9 @@ The testbench's checks below tie its runs to facts that a result alone does not 
   These rules catch the partition's mutants that change when or how often a macro is clocked or
   accessed (a root clock gate held open, extra fingerprint and segment reads), and a key pipeline
   bit inverted or stuck, which acts alike on the stored and the compared key and so changes no
-  result. A mutant that
-  changes only what a macro's pins show on edges without an access, such as beat registers
-  loaded on every edge, is outside the contract, since only release 1.1's extra edges show it.
+  result. A mutant that changes only what a macro's pins show on edges without an access, such
+  as beat registers loaded on every edge, is outside the contract, since only release 1.1's extra
+  edges show it.
   At commit 7ca31b5, whose address rule also covered such edges, the function checks caught every
   mutant of the sign-off draw at both levels (``runs/top_signoff.rst``).
 
@@ -283,7 +283,9 @@ Case                               Run                 Rule checked
                                                        the fingerprint bank and the slot's segment banks access
                                                        nothing on other edges
 ``segment_addresses_held``         ``isolated``        segment banks keep the last lookup's bucket while read
-                                                       entries, deletes and metadata writes pass
+                                                       entries, deletes and metadata writes pass. These are
+                                                       edges without an access, which only release 1.1's gate
+                                                       gives; with a gate per macro the case checks nothing
 ``writebacks_behind_metadata``     ``same_way``        held entries are written back in the idle slots after
                                                        direct metadata writes
 ``scan_shift_and_reset``           ``reset`` and       no macro clock edge in 48 shift cycles, then a reset and
