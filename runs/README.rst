@@ -277,6 +277,18 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - --
      - `mutant_draws.rst`_
+   * - 22
+     - b15583a
+     - all three
+     - bench only: the macro clock contract, ``scan_en`` over due accesses, exact ``bist_fail``, segment write checks; function group PASS at all three, mutant draws at seeds 1 to 5 pass the bars with one catch lost; bench passes on a trial of per-macro clock gates (not landed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench_contract.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -288,3 +300,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _release_1_1.rst: release_1_1.rst
 .. _power_breakdown.rst: power_breakdown.rst
 .. _mutant_draws.rst: mutant_draws.rst
+.. _bench_contract.rst: bench_contract.rst
