@@ -1,4 +1,4 @@
-Mutant draws at seeds 2 to 5
+Mutant draws at seeds 1 to 5
 ============================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs
@@ -16,7 +16,9 @@ Each draw ran as::
     signoff run signoff/CONFIG.toml --only mutants --seed N -j 4 --out build/signoff/mut_ROUND_CONFIG_sN
 
 with ROUND ``a`` for release 1.1's bench and ``c`` for the final one. A round ``b`` ran on an
-intermediate merge of the cases and is not reported.
+intermediate merge of the cases and is not reported. Round ``d`` (seed 1, and seeds 2 to 5 again)
+ran on the contract bench of commit be62d3a, and round ``f`` on the bench to be locked, commit
+b15583a (``runs/bench_contract.rst``); their sections follow the first two rounds'.
 
 Draws
 -----
@@ -344,8 +346,8 @@ Run                        Release 1.1    Now
 **Total**                  2.4 s          3.6 s
 =========================  =============  =========
 
-Draws at seed 1
----------------
+Draws at seed 1 (round d)
+-------------------------
 
 Sign-off's mutant check then ran with ``--seed 1`` at the three configurations, on the bench of
 commit be62d3a (round ``d``), and the draws at seeds 2 to 5 were repeated on that bench. Seed 1
@@ -409,8 +411,8 @@ and five change nothing that a legal stimulus can show.
 The one-bit twins also catch ``keymatch_way`` s5 #18 (``key_8[233]`` stuck at 0), which the table
 of survivors above gives as unobservable at the top. Sign-off's draw at ``keymatch_way`` seed 5,
 rerun on the new bench, leaves only #11 (``ERROR cycle 1282: mt_hit 10 mt_busy 0 mt_data
-00000000, expected 00 0 00000000 (answer)`` for #18). The key pipe inversions stay
-unobservable, since an inverted bit is written and compared alike.
+00000000, expected 00 0 00000000 (answer)`` for #18). The key pipe inversions were still
+survivors in round ``d``; the segment write check of round ``f`` catches them.
 
 The draws at seeds 2 to 5 on the bench of be62d3a left the survivors of round ``c`` and one more,
 ``keymatch`` s3 #94: way 2's root gate enable no longer forced on by ``!rst_n``. Round ``c``
@@ -447,28 +449,170 @@ BIST cycles (5,391). Timed one run at a time, best of three, next to the bench o
 same loaded machine, the twelve runs take 5.37 s against 5.23 s; the ``bist`` run gains one BIST
 run and the ``reset`` runs one reset. The partition's own bench gains about 1,030 cycles a seed.
 
+Round f: the bench to be locked
+-------------------------------
+
+Round ``f`` ran on the bench of commit b15583a, which adds to round ``d``'s the segment bank
+checks: every segment access at its beat's bucket, and every segment write against key bytes
+``16k`` to ``16k + 15`` of its insert (``doc/test.rst``). The draw at seed 0 is that of sign-off's
+function group (``--only lock,function``), and seeds 1 to 5 ran as above with ROUND ``f``. Seed 1
+is compared with a draw on release 1.1's bench as last recorded (commit 07f1609), seed 0 with the
+function group at commit 4b9af94, and seeds 2 to 5 with round ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Seed
+     - Caught before (all, control)
+     - Caught now (all, control)
+     - Survivors now
+     - Lost
+   * - ``keymatch_way``
+     - 0
+     - 30, 20
+     - 29, 20
+     - #9
+     - #9
+   * - ``keymatch_way``
+     - 1
+     - 28, 19
+     - 29, 19
+     - #19, #102
+     - none
+   * - ``keymatch_way``
+     - 2
+     - 29, 19
+     - 30, 19
+     - #106
+     - none
+   * - ``keymatch_way``
+     - 3
+     - 28, 20
+     - 29, 20
+     - #10
+     - none
+   * - ``keymatch_way``
+     - 4
+     - 30, 20
+     - 30, 20
+     - none
+     - none
+   * - ``keymatch_way``
+     - 5
+     - 28, 20
+     - 29, 20
+     - #11
+     - none
+   * - ``keymatch``
+     - 0
+     - 30, 20
+     - 30, 20
+     - none
+     - none
+   * - ``keymatch``
+     - 1
+     - 28, 18
+     - 29, 18
+     - #15, #92, #101
+     - none
+   * - ``keymatch``
+     - 2
+     - 28, 20
+     - 28, 20
+     - #9, #15
+     - none
+   * - ``keymatch``
+     - 3
+     - 29, 20
+     - 29, 20
+     - #21
+     - none
+   * - ``keymatch``
+     - 4
+     - 27, 20
+     - 28, 20
+     - #19, #24
+     - none
+   * - ``keymatch``
+     - 5
+     - 28, 19
+     - 29, 19
+     - #20, #101
+     - none
+   * - ``keymatch-way_enable``
+     - 0
+     - 30, 20
+     - 30, 20
+     - none
+     - none
+   * - ``keymatch-way_enable``
+     - 1
+     - 28, 18
+     - 29, 18
+     - #15, #92, #101
+     - none
+   * - ``keymatch-way_enable``
+     - 2
+     - 28, 20
+     - 28, 20
+     - #9, #15
+     - none
+   * - ``keymatch-way_enable``
+     - 3
+     - 29, 20
+     - 29, 20
+     - #21
+     - none
+   * - ``keymatch-way_enable``
+     - 4
+     - 27, 20
+     - 28, 20
+     - #19, #24
+     - none
+   * - ``keymatch-way_enable``
+     - 5
+     - 28, 19
+     - 29, 19
+     - #20, #100
+     - none
+
+Every draw passes sign-off's bars. The segment write check catches the key pipe inversions
+(``keymatch_way`` s2 #7 and s3 #8, both tops' s4 #20 and s5 #18) at the top's bench, for
+example::
+
+    ERROR edge 305: activity: segment bank 7 of way 6 wrote c5 as key byte 62, the insert's is c1
+
+It also catches the stuck key bits ``keymatch_way`` s1 #5 and s5 #18 in the top's ``registers``
+run, which round ``d`` caught only in the partition's bench. The survivor table above therefore no
+longer holds for the key pipe rows. The rows for the other survivors still give their reasons,
+and the seed 1 table gives those of seed 1.
+
+One catch was lost. ``keymatch_way`` s0 #9 (``u_clock.wake`` stuck at 1) opens the beat registers'
+clock gate on every edge. The beat bucket then reaches the fingerprint bank's address pins on
+edges where the bank neither reads nor writes, and only the old address rule, which judged every
+edge that followed another, saw it. The contract leaves such edges free, since a clocking with a
+gate per macro has none, so the mutant changes activity alone and no check of the ports or of an
+access can see it. The draw still passes its bars (29 of 30 and 20 of 20).
+
+The survivors come to 16 distinct mutants in 26 entries (the patched top repeats the top's).
+
 Not done
 --------
 
-* Fifteen mutants (24 entries over the twelve draws) still survive, so the draws do not leave
-  "no survivor". Each is in the table above with the reason that no legal stimulus can observe
-  it. The reasons rest on reading the RTL and on trace comparisons in simulation; no formal proof
-  of any of them was run.
-* Two mutants hold a stage clock gate open: the fingerprint stage's stage 6 gate (``keymatch`` s2
-  #9) and the key pipe's stage 6 gate (``keymatch_way`` s5 #11, through its enable). Each changes
-  activity alone, inside a way. No check of what these gates must stop can be made from the ports
-  or the macro pins, and the bench may not look inside the design, so both stand unanswered.
+* Sixteen distinct mutants survive the draws of round ``f``. For each, the tables above give the
+  reason that no legal stimulus can observe it. The reasons rest on reading the RTL, and for the
+  round ``c`` survivors also on trace comparisons in simulation; no formal proof of any of them
+  was run.
+* Four of them hold a clock gate open inside a way and change activity alone: the beat gate
+  (``keymatch_way`` s0 #9), the fingerprint stage's stage 5 and stage 6 gates (``keymatch_way`` s1
+  #102, ``keymatch`` s2 #9) and the key pipe's stage 6 gate (``keymatch_way`` s5 #11). No check of
+  ports or macro pins can see what these gates must stop, and the bench may not look inside the
+  design.
 * The partition's own bench counts for mutants and coverage but not at a release. At the top and
-  at the patched top the same kinds of reset mutants stay invisible (s5 #100 and #101), and so
-  do stuck key pipe bits of segment 3 outside the 18 that the forged-entry case reaches
-  (``keymatch_way`` s1 #5 and s5 #18 are caught by the partition's bench alone).
-* A mutant that round ``c`` caught by chance (``keymatch`` s3 #94) survived round ``d``. Other
-  cases that depend on where a random reset falls may do the same; only this one was found.
-* The segment 3 forged-entry case covers the 18 key bits whose two keys can share a bucket. A
-  stuck bit at one of the other 110 can only be seen at the top through bytes that the interface
-  leaves undefined. The partition's bench sees every one of the 512 bits.
-* The check that ``bist_fail`` is high on the edge on which ``bist_done`` rises places its fault
-  in way 2 only, so it covers way 2's collector logic. The reference model allows ``bist_fail``
-  two edges of lag, which is looser than the interface; the exact check sits in the new case.
+  at the patched top the reset of way 5's answer lines (s5 #100 and #101) stays invisible.
+* A mutant that round ``c`` caught by chance (``keymatch`` s3 #94) survived round ``d`` and is now
+  caught by a case of its own. Other catches that depend on where a random reset falls may be as
+  fragile; only this one was found.
 * The draws ran with four threads each, three at a time; their run times in the logs are not
   comparable with a whole sign-off run.
