@@ -94,7 +94,9 @@ The run times are sign-off's own ``rtl_simulation_s`` with three runs side by si
 limit of 40 s. The workload's figures did not move (load window 951.68 to 4151.68 ns, 72% hits,
 15 cycles of latency, 0.821 refusals per update in ``same_way``, BIST 5,391 cycles), so release
 1.1's power figures, which take that run's activity, still hold. ``make bist_macros`` passed 73 of
-73 and ``make eco_small_ways`` passed. The draws at seeds 1 to 5 are in ``runs/mutant_draws.rst``.
+73, ``make eco_small_ways`` passed, and ``make eco_own_checks`` passed with the same figures as at
+the release (scan shift of 54 chains in 806 cycles with no macro clock edge, idle power 3.1%, SRAM
+slack 26.9 ps in func and bist). The draws at seeds 1 to 5 are in ``runs/mutant_draws.rst``.
 
 Trial of per-macro gates
 ------------------------

@@ -38,15 +38,22 @@ final equivalence proofs (the patched top against the patched RTL), the BIST of 
 release 1.1's hand-off passed (runs/release_1_1.rst). Release 1.0 stays commit 6003ec3
 (runs/release_1_0.rst).
 
-The bench changed after release 1.1. Commit 4820806 holds the new bench; the design, the
-constraints, the flow and the layouts are release 1.1's. Sign-off's mutant check with seeds 2 to 5
-at all three configurations left 35 survivors with release 1.1's bench, and 20 of them now fail new
-cases written from the interface and the plan, among them a testbench of the partition alone
-(runs/mutant_draws.rst). With the new bench, sign-off's function group (design, bench, gate-level
+The bench changed after release 1.1, and again ahead of release 1.2, which is planned to gate
+each macro's clock with its own chip enable (doc/design_review.rst, findings P1 to P5). The bench
+files of commit b15583a are the ones to be locked. They hold the macro pins to a contract that any
+correct clocking meets (every access on its due edge with its address and, for the segment banks,
+its key bytes; no edge past the activity horizon; none while `scan_en` is high; March C- in BIST;
+no edge required without an access), raise `scan_en` over due accesses behind traffic and in a
+BIST run, and compare `bist_done` and `bist_fail` with the interface on every edge, with each
+way's fail input and all 72 fail bits checked on their own (doc/test.rst, runs/bench_contract.rst).
+With that bench and release 1.1's RTL, sign-off's function group (design, bench, gate-level
 simulation, coverage and mutants) passed at the partition, at release 1.0's top and at the patched
-top, as did the BIST of every macro, the `WAYS = 5` test and the patched top's own checks, with
-idle power at 3.1% and SRAM slack at 26.9 ps as at the release (runs/mutant_draws.rst). Release
-1.1's figures below still hold; these reruns changed none of the figures that they give.
+top, with lines and branches at 100%; the mutant draws at seeds 1 to 5 passed sign-off's bars at
+all three, and lost one catch that only release 1.1's extra macro edges showed
+(runs/mutant_draws.rst). The bench also passed on a trial of the per-macro gates, which did not
+land, and its `scan_en` case failed on the trial without the gates' `scan_en` term. The workload
+run is unchanged, so release 1.1's figures below still hold; the BIST of every macro, the
+`WAYS = 5` test and the patched top's own checks passed again with the new bench.
 runs/power_breakdown.rst splits release 1.1's power by macro pin, cell class and top unit.
 
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
@@ -99,12 +106,17 @@ equal release 1.0's.
 - The `WAY_ENABLE` cases run inside release 1.0's bench runs, since sign-off allows 12, and the
   case of ways at or above `WAYS` runs only at `WAYS = 5` outside sign-off
   (`make eco_small_ways`).
-- Fifteen mutants of the review draws (seeds 2 to 5) still survive. No stimulus that the interface
-  allows changes a port or a watched macro pin for any of them; runs/mutant_draws.rst gives each
-  reason, which rests on reading and on simulation traces, not on a proof. Two of them hold a
-  stage clock gate open inside a way (the key pipe's stage 6 and the fingerprint stage's stage
-  6), which changes activity alone; nothing checks them. The
-  partition's own bench counts for mutants and coverage, but not at a release.
+- Sixteen mutants of the draws at seeds 1 to 5 still survive. No stimulus that the interface
+  allows changes a port or a checked macro pin for any of them; runs/mutant_draws.rst gives each
+  reason, which rests on reading and, for most, on simulation traces, not on a proof. Four of
+  them hold a clock gate open inside a way (the beat registers' gate, the fingerprint stage's
+  stage 5 and 6 gates and the key pipe's stage 6 gate), which changes activity alone; nothing
+  checks them. With a gate per macro the root and stage gates join them (runs/bench_contract.rst).
+  The partition's own bench counts for mutants and coverage, but not at a release.
+- The bench compares the fingerprint bank's metadata writes at the pins only in BIST runs, and
+  does not judge the partition's `bist_fail` while a run is on, for which the interface gives no
+  level. `segment_addresses_held` checks macro edges without an access, which only release 1.1's
+  gate gives.
 
 Not checked at all: antenna rules (the kit has none), electromigration, dynamic IR drop and
 crosstalk (no tool here runs them), the macros' own layouts (black boxes, checked at their pins),
