@@ -120,9 +120,16 @@ stage valid, the pending entries, clear and BIST activity and the way's reset. A
 keeps the clock for its whole passage, and a way in reset always has a clock (R4). The enable
 register sits on an ungated branch balanced with the port registers, so it meets the port skew
 limit, and its path to the gate still has about half the period (R5). Stage registers have their
-own gates on the stage valid. The macros' clock passes one more gate that is closed while
-``scan_en`` is high, so that shifting cannot write the macros (S2). ``test_mode`` opens every
-other gate.
+own gates on the stage valid. From release 1.2 each macro has a gate of its own in its wrapper,
+behind the root gate, enabled by the registered bank enable that drives its ``ce_in`` and closed
+while ``scan_en`` is high, so that a macro is clocked only on the edges where it reads or writes
+and shifting cannot write the macros (S2). Release 1.1 clocked all nine macros through one gate
+closed by ``scan_en`` alone, and its power breakdown (``runs/power_breakdown.rst``) found the
+segment banks clocked without an access on 96 to 99% of the workload's edges, at the full clock
+pin energy of each. The macro gates' test enable is tied low; ``test_mode`` opens every other
+gate. Every macro enable comes straight from a register, so the latch of the gate holds it from
+the low phase before the edge, and the enable path is timed into the gate like any path into a
+macro.
 
 =======  ==========  ==================================================================
 Mode     Clock       Case analysis

@@ -110,23 +110,27 @@ Pin, gate or edge          Shift                Capture              Functional 
 ``rst_n``                  1                    1                    as in ``interface.rst``
 ``clk``                    up to 100 MHz        pulses at the shift  640 ps
                                                 period
-clock gates (1.1)          open                 open                 by their enables
-macro clock gate (1.1)     closed               open                 open
+clock gates                open                 open                 by their enables
+macro clock gates (1.2)    closed               by the macro's       by the macro's bank enable
+                                                bank enable
 macro edges (contract)     none                 at least on every    at least on every access
                                                 access
 other inputs               held                 pattern values       functional
 =========================  ===================  ===================  ==============================
 
-The rows marked 1.1 give release 1.1's gates. The contract row is what the testbench checks and
-what any clocking of the macros must meet, release 1.1's or one with a gate per macro. An access
-is an edge on which the macro's chip enable is set, so it reads or writes.
+The macro gate row gives release 1.2's gates, one per macro. Release 1.1 had one gate per way in
+front of all nine macros, closed in shift and open in capture and in functional and BIST mode.
+The contract row is what the testbench checks and what any clocking of the macros must meet,
+release 1.1's or release 1.2's. An access is an edge on which the macro's chip enable is set, so
+it reads or writes.
 
-``test_mode`` drives the test enable of every clock gate except the one in front of each way's
-macros. That gate has its test enable tied low and is enabled by ``scan_en`` low, so the macros
-get no clock edge while the chains shift and keep their contents from one pattern to the next. In
-capture release 1.1 clocks them on every pulse, and their enable, write, address and data inputs
-come from the loaded flops. A clocking that gates each macro with its own chip enable clocks it in
-capture only where the loaded enable is set, which meets the same contract.
+``test_mode`` drives the test enable of every clock gate except the macros' own. Each macro gate
+has its test enable tied low and is enabled by the macro's bank enable register with ``scan_en``
+low, so the macros get no clock edge while the chains shift and keep their contents from one
+pattern to the next. In capture a macro is clocked on a pulse only where its scanned-in bank
+enable is set, and its write, address and data inputs come from the loaded flops. Release 1.1
+clocked every macro on every capture pulse. The bank enable registers are scan flops, and the
+gates are not, so the chains are as in release 1.1.
 
 A test runs as follows:
 

@@ -31,7 +31,6 @@ module keymatch_way
 
   // CLOCKS AND RESET
   logic                  core_clk;
-  logic                  sram_clk;
   logic                  reset_n;
   logic                  wake;
   logic                  active;
@@ -104,9 +103,7 @@ module keymatch_way
     .bist_start (bist_start),
     .active     (active),
     .test_mode  (test_mode),
-    .scan_en    (scan_en),
     .core_clk   (core_clk),
-    .sram_clk   (sram_clk),
     .reset_n    (reset_n),
     .wake       (wake)
   );
@@ -159,9 +156,9 @@ module keymatch_way
   // FINGERPRINT STAGE
   keymatch_way_fingerprint u_fingerprint (
     .core_clk      (core_clk),
-    .sram_clk      (sram_clk),
     .reset_n       (reset_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .beat_lookup   (beat_lookup),
     .beat_command  (beat_command),
     .beat_op       (beat_op),
@@ -207,9 +204,9 @@ module keymatch_way
       .STAGE (k)
     ) u_segment (
       .core_clk      (core_clk),
-      .sram_clk      (sram_clk),
       .reset_n       (reset_n),
       .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .keyed_in      (keyed[k]),
       .match_in      (match[k]),
       .insert_in     (insert[k]),

@@ -1,4 +1,4 @@
-// Root clock gate of a way and the gate that feeds its SRAM macros.
+// Root clock gate of a way, with its reset and wake registers.
 module keymatch_way_clock (
   input  logic clk,
   input  logic rst_n,
@@ -8,9 +8,7 @@ module keymatch_way_clock (
   input  logic bist_start,
   input  logic active,        // input, stage or pending entry valid, clear or BIST
   input  logic test_mode,
-  input  logic scan_en,
   output logic core_clk,
-  output logic sram_clk,
   output logic reset_n,
   output logic wake
 );
@@ -46,18 +44,6 @@ module keymatch_way_clock (
     .enable      (root_enable),
     .test_enable (test_mode),
     .clk_out     (core_clk)
-  );
-
-  // SRAM GATE
-  // Closed while scan_en is high so that a shift never clocks a macro, and its
-  // test enable is tied low because test_mode must not open it.
-  keymatch_clock_gate #(
-    .DRIVE (4)
-  ) u_sram_gate (
-    .clk_in      (core_clk),
-    .enable      (!scan_en),
-    .test_enable (1'b0),
-    .clk_out     (sram_clk)
   );
 
 endmodule

@@ -3,9 +3,9 @@ module keymatch_way_fingerprint
   import keymatch_pkg::*;
 (
   input  logic         core_clk,
-  input  logic         sram_clk,
   input  logic         reset_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   // BEAT FROM THE INPUT REGISTERS
   input  logic         beat_lookup,
@@ -214,7 +214,8 @@ module keymatch_way_fingerprint
   end
 
   keymatch_sram_256x64 u_bank (
-    .clk        (sram_clk),
+    .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),

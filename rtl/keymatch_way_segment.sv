@@ -3,9 +3,9 @@ module keymatch_way_segment #(
   parameter int STAGE = 0
 ) (
   input  logic         core_clk,
-  input  logic         sram_clk,
   input  logic         reset_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   // BEAT ENTERING
   input  logic         keyed_in,
@@ -95,7 +95,8 @@ module keymatch_way_segment #(
   // BANKS
   for (genvar s = 0; s < 2; s++) begin : g_bank
     keymatch_sram_256x128 u_bank (
-      .clk        (sram_clk),
+      .clk        (core_clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[s]),
       .write      (bank_write[s]),
       .address    (bank_address),

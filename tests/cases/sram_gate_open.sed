@@ -1,1 +1,1 @@
-/u_clock\.u_sram_gate\./s/\.ENA([^)]*)/.ENA(1'b1)/
+/g_stage\[0\]\.u_segment\.g_bank\[0\]\.u_bank\.u_gate\./s/\.ENA([^)]*)/.ENA(1'b1)/
