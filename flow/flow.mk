@@ -125,6 +125,9 @@ $1: export MIN_CLOCK_LAYER = M4
 $1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 $1: export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+$1: export SRAM_FEED_BUFFER = BUFx24_ASAP7_75t_L
+$1: export SRAM_PAD_BUFFER = BUFx12f_ASAP7_75t_L
+$1: export SRAM_BRANCH_LEAD_PS = 10
 $1: export SETUP_MARGIN = 20
 $1: export HOLD_MARGIN = 5
 endef
@@ -146,7 +149,14 @@ $(WAY_DIR)/8_1_global_route.odb: $(WAY_DIR)/7_cts.odb $(FLOW_DIR)/way/8_1_global
 	$(call layout_stage,$(FLOW_DIR)/way/8_1_global_route.tcl,$<,$@,$(WAY_DIR)/logs/8_1_global_route.log)
 $(WAY_DIR)/8_2_detail_route.odb: $(WAY_DIR)/8_1_global_route.odb $(FLOW_DIR)/way/8_2_detail_route.tcl $(WAY_CORNERS_TCL)
 	$(call layout_stage,$(FLOW_DIR)/way/8_2_detail_route.tcl,$<,$@,$(WAY_DIR)/logs/8_2_detail_route.log)
-$(WAY_DIR)/final.odb: $(WAY_DIR)/8_2_detail_route.odb $(FLOW_DIR)/way/9_final.tcl $(WAY_CORNERS_TCL)
+# The threshold swap ECO picks its cells on the extracted routed database and swaps them on the
+# database as the router left it, in two sessions.
+$(WAY_DIR)/8_3_eco.odb: export ECO_SWAPS = $(WAY_DIR)/reports/8_3_swaps.txt
+$(WAY_DIR)/8_3_eco.odb: export ECO_SETUP_MARGIN_PS = 20
+$(WAY_DIR)/8_3_eco.odb: $(WAY_DIR)/8_2_detail_route.odb $(FLOW_DIR)/way/8_3_eco.tcl $(WAY_CORNERS_TCL)
+	$(call layout_stage,$(FLOW_DIR)/way/8_3_eco.tcl,$<,$(WAY_DIR)/reports/8_3_swaps.txt,$(WAY_DIR)/logs/8_3_pick.log)
+	$(call layout_stage,$(FLOW_DIR)/way/8_3_eco.tcl,$<,$@,$(WAY_DIR)/logs/8_3_apply.log)
+$(WAY_DIR)/final.odb: $(WAY_DIR)/8_3_eco.odb $(FLOW_DIR)/way/9_final.tcl $(WAY_CORNERS_TCL)
 	$(call layout_stage,$(FLOW_DIR)/way/9_final.tcl,$<,$@,$(WAY_DIR)/logs/9_final.log)
 
 # The DEF, netlist and SPEF are written with the database, so steps that read them depend on it.
@@ -166,10 +176,11 @@ $(WAY_DIR)/final.gds: $(WAY_DIR)/final.odb $(FLOW_DIR)/way/gds.py
 way_cts: $(WAY_DIR)/7_cts.odb
 way_global_route: $(WAY_DIR)/8_1_global_route.odb
 way_detail_route: $(WAY_DIR)/8_2_detail_route.odb
+way_eco: $(WAY_DIR)/8_3_eco.odb
 way_final: $(WAY_DIR)/final.png
 way_gds: $(WAY_DIR)/final.gds
 way_route: way_final way_gds way_abstract
-.PHONY: way_cts way_global_route way_detail_route way_final way_gds way_route
+.PHONY: way_cts way_global_route way_detail_route way_eco way_final way_gds way_route
 
 # IR DROP
 # Static drop on each rail at the slow corner, fed at the M6 pins, with the macros' power from the
