@@ -25,10 +25,10 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The macros' clock gate has ENA = !scan_en. With scan_en held at 0 it passes no rising edge in
-# OpenSTA and every macro path is left untimed, so scan_en is freed here. It reaches only the scan
-# flops' SE pins and that gate, never a macro data pin.
-unset_case_analysis [get_ports scan_en]
+# Each macro has its own clock gate, enabled by its bank enable register with scan_en low. The mode's
+# case analysis holds scan_en at 0, so the gates pass the clock and every macro path is timed, and
+# scan_en is not timed as a one-cycle path into the gates: it changes at least 10 ns ahead of an
+# edge (doc/test.rst), and layout gives it the scan-enable tree's multicycle.
 
 set mode $::env(MODE)
 set limit 25.0 ;# ps
@@ -38,7 +38,7 @@ proc verdict {name slack detail} {
   global limit failures
   set passed [expr {$slack ne "" && $slack >= $limit}]
   if {!$passed} { incr failures }
-  puts [format "%-4s %-6s %-44s %8s ps  %s" [expr {$passed ? "pass" : "FAIL"}] $::mode $name \
+  puts [format "%-4s %-6s %-60s %8s ps  %s" [expr {$passed ? "pass" : "FAIL"}] $::mode $name \
     [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $detail]
 }
 
@@ -74,6 +74,50 @@ if {[llength $untimed] > 0} { incr failures }
 verdict "into a macro" [lindex [dict get $worst in] 0] [lindex [dict get $worst in] 1]
 verdict "out of a macro" [lindex [dict get $worst out] 0] [lindex [dict get $worst out] 1]
 
+# MACRO CLOCK GATES
+# Each macro's gate is found from its clock pin, back through the branch buffers. Its enable path is
+# a path into the macro, timed from a bank enable register, and keeps the same slack.
+proc gate_of {pin} {
+  set at $pin
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $at] -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} { return $cell }
+    set at [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $at] != 1} { return "" }
+  }
+  return ""
+}
+set gate_paths {}
+foreach macro $macros {
+  set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+  set gate [gate_of $clock_pin]
+  set name "gate enable of [get_full_name $macro]"
+  if {$gate eq ""} {
+    verdict $name "" "no clock gate of its own behind the clock pin"
+    continue
+  }
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[llength [find_timing_paths -from [get_ports scan_en] -to $enable -path_delay max]] > 0} {
+    verdict $name "" "scan_en is timed into [get_full_name $enable] as a one-cycle path"
+    continue
+  }
+  set paths [find_timing_paths -to $enable -path_delay max]
+  if {[llength $paths] == 0} {
+    verdict $name "" "[get_full_name $enable] not timed"
+    continue
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  if {![string match *bank_enable* $start]} {
+    verdict $name "" "timed from $start, not from a bank enable register"
+    continue
+  }
+  verdict $name [get_property $path slack] "from $start"
+  lappend gate_paths $enable
+}
+
 # REVIEWED PATHS
 # Both leave the fingerprint bank and pass a BIST multiplexer ahead of a macro input register.
 set fingerprint_data [get_pins u_fingerprint.u_bank.u_macro/rd_out*]
@@ -91,6 +135,9 @@ foreach {name ends} $reviewed {
 }
 
 file delete $::env(REPORT)
+if {[llength $gate_paths] > 0} {
+  report_checks -to $gate_paths -format full_clock_expanded -digits 1 >> $::env(REPORT)
+}
 foreach {name ends} $reviewed {
   report_checks -from $fingerprint_data -to $ends -format full_clock_expanded -digits 1 >> $::env(REPORT)
 }
