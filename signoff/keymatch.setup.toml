@@ -395,3 +395,11 @@ sources.VSS = [
   ["M9", 710.5, 276.37], ["M9", 710.5, 284.37], ["M9", 720.5, 276.37], ["M9", 720.5, 284.37],
   ["M9", 710.5, 316.37], ["M9", 710.5, 324.37], ["M9", 720.5, 316.37], ["M9", 720.5, 324.37],
 ]
+
+# RELEASE 1.2 POWER
+# Eight partitions at their own sign-off power with a clock gate per macro, and the top's own cells:
+# planned at about 425 mW, against 692.2 mW at release 1.1 (runs/release_1_2.rst). The goal holds at
+# both tops.
+[[goal]]
+figure = "power_mw"
+max = 445

@@ -138,3 +138,10 @@ command = "make -o build/keymatch_way/final.v way_final_equivalence"
 says = "equivalence: keymatch_way final netlist differs from its RTL"
 needs = ["build/keymatch_way/final.v"]
 release = true
+
+# RELEASE 1.2 POWER
+# With a clock gate per macro the partition is planned at about 47.5 mW at the workload, against
+# 80.95 mW at release 1.1 (runs/power_breakdown.rst, runs/release_1_2.rst).
+[[goal]]
+figure = "power_mw"
+max = 50.0
