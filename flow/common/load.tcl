@@ -31,7 +31,8 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
 read_sdc $::env(SDC)
 # Layout keeps scan shift and test mode free, so that shift paths get hold repair and scan_en gets a
 # buffer tree. Sign-off holds them in each mode. They only change between cycles of the 10 ns test
-# clock, so their paths get 15 functional periods here in place of one.
+# clock, at least 10 ns ahead of an edge (doc/test.rst), so their paths get 15 functional periods
+# here in place of one. That holds for scan_en into the macro clock gates' enables too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 15 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 14 -from [get_ports {scan_en test_mode}]

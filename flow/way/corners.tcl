@@ -43,7 +43,7 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival once the tree is built, so each stage reads the
 # constraints after its parasitics. Scan shift and test mode stay free as in placement, with 15
-# functional periods for their paths.
+# functional periods for their paths, the macro clock gates' enables included (flow/common/load.tcl).
 proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports {scan_en test_mode}]
