@@ -10,3 +10,12 @@ set_opt_config -area_per_period 20 -close_reachable 1
 if {[info exists ::env(NOISE_REPAIR)] && !$::env(NOISE_REPAIR)} {
   set_signoff_parts -noise_cures 0
 }
+
+# A stage that must leave every released cell where it stands (the way enable ECO, KEEP_PLACEMENT
+# = 1) gives repair_timing these options. By default the repair moves cells along late paths and
+# off the supply rails that sag most, locked and dont_touch cells too: it moved three released cells
+# of the top one site each in the first patch of release 1.2 (RSZ-9496).
+set ::repair_timing_options {}
+if {[info exists ::env(KEEP_PLACEMENT)] && $::env(KEEP_PLACEMENT)} {
+  set ::repair_timing_options {-skip_cell_moves}
+}
