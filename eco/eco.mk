@@ -61,6 +61,8 @@ $1: export ECO_EDITS = $(ECO_DIR)/edits.tcl
 $1: export ECO_HOLD_MARGIN = 10
 $1: export ECO_SETUP_MARGIN = 10
 $1: export ECO_REPAIR_ROUNDS = 2
+# Every released cell stays where it is.
+$1: export KEEP_PLACEMENT = 1
 # Flat timing of the patched top at commit fb8759b put this input port path at +4.3 ps of hold in
 # bist at FF, below release 1.0's flat +4.7 ps: the router had moved the clock port's wires, so
 # its launch came 0.5 ps earlier. The path has 94 ps of setup slack at SS.

@@ -14,8 +14,10 @@ read_constraints
 report_corners eco_0_release
 
 set release_cells {}
+set release_places {}
 foreach inst [$block getInsts] {
   dict set release_cells [$inst getName] [[$inst getMaster] getName]
+  dict set release_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # FILL
@@ -359,13 +361,20 @@ legalize
 # Repairs may size and buffer the patch alone. Released cells, and released nets that the patch
 # left alone, are held while they run, and let go after.
 proc hold_release {hold} {
-  global block release_cells touched held
+  global block release_cells touched held locked
   if {$hold} {
     set held {}
+    set locked {}
     foreach inst [$block getInsts] {
       if {[dict exists $release_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
+      }
+      # dont_touch alone let repair_design and repair_timing shift two released cells by a site
+      # each to make room, in release 1.2's first patch, so the released cells are locked too.
+      if {[dict exists $release_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
     foreach net [$block getNets] {
@@ -379,16 +388,24 @@ proc hold_release {hold} {
     foreach object $held {
       $object setDoNotTouch 0
     }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     set held {}
+    set locked {}
   }
 }
+
+# Repairs may move no released cell. The router's own options for that, when the settings file of
+# the layout tool gives any, come in repair_timing_options.
+set repair_options [expr {[info exists ::repair_timing_options] ? $::repair_timing_options : {}}]
 
 # The patch's cells come at the synthesized sizes, too weak for the wires that their places give
 # them, so they are sized and buffered on the placed estimate before the first route.
 hold_release 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
 legalize
 hold_release 0
 report_corners eco_1_placed
@@ -429,8 +446,8 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   hold_release 1
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
   legalize
   hold_release 0
   global_route -end_incremental
@@ -459,6 +476,21 @@ if {[llength $guarded] > 0} {
   detailed_route -output_drc $::env(REPORTS)/eco_1_route_drc.rpt -verbose 1
   extract
   report_corners eco_1_guard
+}
+
+# RELEASED PLACEMENT
+# No released cell that the patch keeps may have moved, turned or changed size.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $release_places $name] || [[$inst getMaster] isFiller]} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $release_places $name] \
+      || [[$inst getMaster] getName] ne [dict get $release_cells $name]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0} {
+  error "the patch moved, turned or resized [llength $moved] released cells: [lrange $moved 0 9]"
 }
 
 # RECORD
