@@ -124,3 +124,17 @@ sram_slack: $(WAY_NETLIST) $(WAY_SPEF)
 
 own_checks: scan_shift reset_xcheck slvt_share idle_power sram_slack
 .PHONY: own_checks
+
+# MACRO CLOCK FIGURES
+# The macro clock pins against the register mean, and the slack into, out of and in front of the
+# macros, on a partition sign-off run's DEF and parasitics (runs/release_1_2.rst). Release 1.1's run
+# is read from its own checkout's build with MACRO_FIGURES_RUN.
+MACRO_FIGURES_RUN ?= $(SIGNOFF_OUT)/keymatch_way
+
+macro_clock_figures:
+	@test -f $(MACRO_FIGURES_RUN)/layout/final.def || { echo "FAIL no sign-off run in $(MACRO_FIGURES_RUN)"; exit 1; }
+	RUN=$(MACRO_FIGURES_RUN) SDC=constraints/keymatch_way.func.sdc $(VIEWER) -threads $(CHECK_THREADS) \
+	  scripts/macro_clock_figures.tcl > $(CHECKS_DIR)/macro_clock_figures.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/macro_clock_figures.log; exit 1; }
+	@grep -v '^\[\|^  \|^read ' $(CHECKS_DIR)/macro_clock_figures.log
+.PHONY: macro_clock_figures
