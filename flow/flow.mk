@@ -127,7 +127,8 @@ $1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 $1: export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 $1: export SRAM_FEED_BUFFER = BUFx24_ASAP7_75t_L
 $1: export SRAM_PAD_BUFFER = BUFx12f_ASAP7_75t_L
-$1: export SRAM_BRANCH_LEAD_PS = 10
+$1: export SRAM_BRANCH_LEAD_PS = 12
+$1: export LAYOUT_MACRO_DERATE = 1.15
 $1: export SETUP_MARGIN = 20
 $1: export HOLD_MARGIN = 5
 endef
@@ -152,7 +153,7 @@ $(WAY_DIR)/8_2_detail_route.odb: $(WAY_DIR)/8_1_global_route.odb $(FLOW_DIR)/way
 # The threshold swap ECO picks its cells on the extracted routed database and swaps them on the
 # database as the router left it, in two sessions.
 $(WAY_DIR)/8_3_eco.odb: export ECO_SWAPS = $(WAY_DIR)/reports/8_3_swaps.txt
-$(WAY_DIR)/8_3_eco.odb: export ECO_SETUP_MARGIN_PS = 20
+$(WAY_DIR)/8_3_eco.odb: export ECO_SETUP_MARGIN_PS = 8
 $(WAY_DIR)/8_3_eco.odb: $(WAY_DIR)/8_2_detail_route.odb $(FLOW_DIR)/way/8_3_eco.tcl $(WAY_CORNERS_TCL)
 	$(call layout_stage,$(FLOW_DIR)/way/8_3_eco.tcl,$<,$(WAY_DIR)/reports/8_3_swaps.txt,$(WAY_DIR)/logs/8_3_pick.log)
 	$(call layout_stage,$(FLOW_DIR)/way/8_3_eco.tcl,$<,$@,$(WAY_DIR)/logs/8_3_apply.log)

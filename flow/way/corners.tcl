@@ -46,6 +46,10 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 # functional periods for their paths, the macro clock gates' enables included (flow/common/load.tcl).
 proc read_constraints {} {
   read_sdc $::env(SDC)
+  # Layout times the macros with a late derate of 1.15 in place of the constraints' 1.10, about 12 ps
+  # more on each read, so that repair keeps the read paths at the project's 25 ps SRAM target
+  # (scripts/sram_slack.tcl) and not only at the setup margin. Sign-off keeps 1.10.
+  set_timing_derate -late -cell_delay $::env(LAYOUT_MACRO_DERATE) [get_lib_cells */fakeram_*]
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_multicycle_path -setup 15 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 14 -from [get_ports {scan_en test_mode}]
