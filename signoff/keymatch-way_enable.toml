@@ -20,19 +20,18 @@ start = "build/keymatch/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # PATCH SIZE
-# Set from the trial round of the patch at commit 588719f (runs/eco_way_enable.rst): 352 cells
-# added (16 registers, 264 gates of the new cones, 22 hold buffers and 50 buffers and resized
-# copies from the patch's own repair), 194 released cells removed, none moved or resized, and 942
-# nets rerouted, 615 of them nets whose pins changed and 327 neighbours and clock wires that the
-# router moved. Each bound leaves about 5% for a rerun's repair to differ. No released cell may
-# move or change size.
+# Set again from the trial round of the patch on release 1.2's rebuilt top (runs/release_1_2.rst):
+# 366 cells added, 201 released cells removed, none moved or resized, and 989 nets rerouted. The
+# top was synthesized against the new partition views, so its netlist and the patch differ from
+# release 1.1's (352 added, 194 removed, 942 rerouted in that trial, commit 588719f). Each bound
+# leaves about 5% for a rerun's repair to differ. No released cell may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 370
+max = 385
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 211
 
 [[goal]]
 figure = "cells_resized"
@@ -44,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1040
 
 # OWN CHECK FAULTS
 # The committed list of removed cells must agree with the plan. A list with a cell dropped fails.
