@@ -257,12 +257,13 @@ The testbench's checks below tie its runs to facts that a result alone does not 
   wrong word shows in later read entries and lookups. The shift and BIST parts of the
   contract are checked by the cases below.
 
-  These rules catch the partition's mutants that change when or how often a macro is clocked or
-  accessed (a root clock gate held open, extra fingerprint and segment reads), and a key pipeline
-  bit inverted or stuck, which acts alike on the stored and the compared key and so changes no
-  result. A mutant that changes only what a macro's pins show on edges without an access, such
-  as beat registers loaded on every edge, is outside the contract, since only release 1.1's extra
-  edges show it.
+  These rules catch the partition's mutants that change when or how often a macro is accessed
+  (extra fingerprint and segment reads), and a key pipeline bit inverted or stuck, which acts
+  alike on the stored and the compared key and so changes no result. A mutant that changes only
+  what a macro's pins show on edges without an access is outside the contract. Release 1.1's one
+  SRAM gate passed such edges, so the activity horizon caught a root clock gate held open there.
+  With release 1.2's gate per macro no such edge reaches a macro, and a clock gate held open
+  changes only power (``runs/mutant_draws.rst``, round g).
   At commit 7ca31b5, whose address rule also covered such edges, the function checks caught every
   mutant of the sign-off draw at both levels (``runs/top_signoff.rst``).
 
