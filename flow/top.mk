@@ -121,6 +121,12 @@ $1: export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
 $1: export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 $1: export CLOCK_SKEW = 20
 $1: export DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# The partitions' registers are aimed this far ahead of the top's at SS. Flat timing takes the
+# mean over both levels, seven in eight of whose registers are the partitions', and sign-off's
+# extraction put the partition clock pins 15 to 20 ps later than the flow's estimate. With the
+# partitions aimed at the top's registers, release 1.2's partition registers came 40 ps after them
+# in flat timing, and the top's input ports missed setup by 7.3 ps there.
+$1: export PARTITION_CLOCK_LEAD = 15
 $1: export LATE_CLOCK_GATES = u_hash.u_sum_gate.*
 # Clock trunks keep to M6 and M7. On M4 to M7 their routes strayed further from the tree's
 # estimate, and the port registers came out 31 ps from the mean.

@@ -212,14 +212,16 @@ proc side_arrivals {corner} {
 }
 
 # The clock port's net drives one chain of buffers to each side. The side whose registers come
-# first gets one DELAY_BUFFER more at the head of its chain while that brings the two closer at
-# the slow corner. A buffer that would leave them further apart is taken out again.
+# first gets one DELAY_BUFFER more at the head of its chain while that brings the partitions'
+# registers closer to PARTITION_CLOCK_LEAD ahead of the top's at the slow corner. A buffer that
+# would leave them further from it is taken out again.
 proc balance_clock {} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
   set corner [lindex $::env(CORNERS) 0]
   set times [side_arrivals $corner]
-  set lag [expr {[dict get $times partitions] - [dict get $times registers]}]
+  set lead $::env(PARTITION_CLOCK_LEAD)
+  set lag [expr {[dict get $times partitions] + $lead - [dict get $times registers]}]
   set early [expr {$lag > 0 ? "registers" : "partitions"}]
   set delays 0
   while {$lag != 0 && ($lag > 0) == ($early eq "registers")} {
@@ -231,7 +233,7 @@ proc balance_clock {} {
     set buffer [insert_buffer -buffer_cell $::env(DELAY_BUFFER) -buffer_name clk_delay -net_name clk_delay \
       -load_pins [list "[[$head getInst] getName]/[[$head getMTerm] getName]"]]
     set times [side_arrivals $corner]
-    set next [expr {[dict get $times partitions] - [dict get $times registers]}]
+    set next [expr {[dict get $times partitions] + $lead - [dict get $times registers]}]
     if {abs($next) >= abs($lag)} {
       set inst [$block findInst [get_name $buffer]]
       set output [[$inst findITerm Y] getNet]
