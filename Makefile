@@ -73,8 +73,8 @@ router_drc_top:
 .PHONY: checks stage_slack stage_slack_way stage_slack_top router_drc router_drc_way router_drc_top
 
 # CONTINUOUS INTEGRATION
-# Release 1.0's flow, then the way enable ECO on its routed top through detailed routing, with its
-# function checks, equivalence and flow checks.
+# Both levels' own flows, then the way enable ECO on the routed top through detailed routing, with
+# its function checks, equivalence and flow checks.
 ci: function place early checks final_equivalence bist_macros eco_ci
 eco_ci: function_eco eco_final eco_equivalence eco_checks
 function_eco: eco_sources
@@ -90,7 +90,7 @@ doc/layout_way.png: $(WAY_DIR)/final.def flow/common/picture.tcl
 	PICTURE_RESOLUTION=0.25 $(call picture,flow/common/picture.tcl,$<,$(PICTURES)/layout_way.png)
 	cp $(PICTURES)/layout_way.png $@
 
-# The top is release 1.1's patched layout, with the patch's added cells marked.
+# The top is the patched layout, with the patch's added cells marked.
 doc/layout_top.png: $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco_changes.txt flow/eco/picture.tcl
 	@mkdir -p $(PICTURES)
 	PICTURE_WIDTH=1200 PARTITION_LEF=$(WAY_ABSTRACT)/keymatch_way.lef ECO_CHANGES=$(word 2,$^) \
@@ -107,14 +107,15 @@ pictures: doc/layout_way.png doc/layout_top.png doc/layout_eco_zoom.png
 # Every level from its sources to GDS, then the sign-off command at both levels (the partition
 # first, since the top's levels check reads its run), the project's own checks, flat timing (on the
 # two runs' netlists and parasitics) and final-netlist equivalence. The way enable ECO follows on
-# release 1.0's routed top, with its own configuration and the same checks. Run with -k to see every
-# failure; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# the routed top, with its own configuration and the same checks. Its sign-off runs beside the
+# top's, since both need only the partition's run, and the two took 11 GB together. Run with -k
+# to see every failure; SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff_way: way_route
 	signoff run signoff/keymatch_way.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch_way
 signoff_top: top_route signoff_way
 	signoff run signoff/keymatch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch
-signoff_eco: eco_route signoff_way | signoff_top
+signoff_eco: eco_route signoff_way
 	signoff run signoff/keymatch-way_enable.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch-way_enable
 signoff: signoff_way signoff_top own_checks flat_timing final_equivalence \
   signoff_eco eco_own_checks eco_flat_timing eco_equivalence eco_checks
