@@ -1,6 +1,7 @@
 # WAY ENABLE ECO
-# Release 1.1 adds WAY_ENABLE to the released top as an ECO. Release 1.0's sources stay as they
-# are; the patches in eco/ apply to a copy, which is synthesized, and flow/eco/ edits the routed top.
+# Release 1.1 added WAY_ENABLE to release 1.0's routed top as an ECO, and release 1.2 applies it again
+# to the top rebuilt around its partition. The top's sources stay as release 1.0's; the patches in
+# eco/ apply to a copy, which is synthesized, and flow/eco/ edits the routed top.
 ECO_NAME = keymatch-way_enable
 ECO_SRC = $(BUILD)/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -143,8 +144,8 @@ eco_small_ways: $(ECO_SRC)/patched
 
 # OWN CHECKS ON THE PATCHED TOP
 # The release's own checks, pointed at the patched top's netlist, chains, layout and sign-off run.
-# The partition's files are release 1.0's. The reset check reads the patched RTL for the files that
-# the patch changes and release 1.0's for the rest.
+# The partition's files are the partition flow's. The reset check reads the patched RTL for the
+# files that the patch changes and the sources in rtl/ for the rest.
 ECO_CHANGED = $(shell sed -n 's|^+++ b/||p' eco/rtl.patch)
 ECO_MIXED_SOURCES = $(foreach file,$(TOP_SOURCES),$(if $(filter $(file),$(ECO_CHANGED)),$(ECO_SRC)/$(file),$(file)))
 ECO_RUN = $(SIGNOFF_OUT)/$(ECO_NAME)

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Included by the top Makefile after flow/flow.mk, flow/top.mk and eco/eco.mk. Each level's layout,
 # abstract, timing views, netlist, parasitics, constraints and scan chains are collected in
-# build/handoff/LEVEL. Release 1.1 hands off release 1.0's partition and the patched top.
+# build/handoff/LEVEL. The partition and the patched top are handed off.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
