@@ -353,8 +353,8 @@ gate per way, to recover the power that the macros' clock pins draw on edges wit
 release 1.1's power breakdown, the partition RTL, the clock tree stage and the testbench's
 activity checks. The power figures were found sound (about 47.5 mW per partition and 425 mW at
 the top). The testbench is locked before the RTL changes, so P1 and P3 are fixed in the testbench
-on release 1.1. P2, P4 and P5 belong to the release 1.2 change itself and are covered by its runs,
-which have not been made yet.
+on release 1.1. P2, P4 and P5 belong to the release 1.2 change itself and are covered by its runs
+(``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +385,12 @@ which have not been made yet.
      - Release 1.1's separate SRAM branch is kept. The nine gates sit beside the root gate, each
        drives its own branch aimed at the macro pins, and the stage finds each gate by query from
        its macro's clock pin.
-     - release 1.2's run record (macro latency against the register mean at SS and FF, read slack
-       at SS, macro input hold at FF) and the partition's equivalence proof; not run yet
+     - ``make macro_clock_figures`` and ``make sram_slack`` on release 1.2's sign-off run (macro
+       clock pins against the register mean at SS and FF, read slack at SS, macro input hold at
+       FF), and sign-off's ``equiv`` and ``rtl`` checks with the gates in the RTL and the final
+       netlist (``runs/release_1_2.rst``). The nine gates could not take their clock from the root
+       gate's output itself, whose load they made 44 ps slower for every register, so one buffer
+       beside the root gate feeds them.
    * - P3
      - The testbench drains before it shifts, and the RTL has no scan multiplexers, so every bank
        enable is low during a shift and a gate enable without its ``scan_en`` term changes
@@ -403,12 +407,15 @@ which have not been made yet.
      - medium
      - The gate enables are timed from the bank enable registers, and ``scan_en`` keeps the
        multicycle of its scan-enable tree, because it changes at least 10 ns ahead of an edge.
-     - the SRAM slack script's report in release 1.2's runs, naming the gate enable paths from the
-       bank enable registers; not run yet
+     - ``make sram_slack`` in release 1.2's runs, which names each gate's enable path from its bank
+       enable register and fails when ``scan_en`` is timed into a gate, seen to fail with ``scan_en``
+       freed and with a gate's enable tied high (``runs/release_1_2.rst``)
    * - P5
      - The release faults ``sram_gate_open_in_shift`` and ``sram_clock_cut`` plant their edits on
        the SRAM gate that release 1.2 removes, so they would match nothing and the faults check
        would fail at the release bar.
      - medium
      - Both faults move to one macro's own gate in the same change as the RTL.
-     - each seen to fail its own check again, and release 1.2's faults check; not run yet
+     - each seen to fail its own check again on release 1.2's final netlist (648 macro clock edges
+       in shift, and 266 untimed data pins of segment bank (0, 0)), and release 1.2's faults check
+       (``runs/release_1_2.rst``)
