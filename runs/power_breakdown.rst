@@ -1,9 +1,11 @@
-Power breakdown of release 1.1
-==============================
+Power breakdown of releases 1.1 and 1.2
+=======================================
 
-Sign-off gives one power figure per level: 80.95 mW for the partition ``keymatch_way`` and
-692.2 mW for the patched top, both at the SS corner on the workload's load window. This note
-splits both figures. The partition is split into its macros' pins, leakage and allowance, its
+Sign-off gives one power figure per level: at release 1.1, 80.95 mW for the partition
+``keymatch_way`` and 692.2 mW for the patched top, both at the SS corner on the workload's load
+window, and at release 1.2, which gates each macro's clock with its own enable, 47.22 mW and
+420.3 mW. This note splits these figures, release 1.1's first and release 1.2's in its own
+section. The partition is split into its macros' pins, leakage and allowance, its
 clock tree, registers and other logic. The top is split into its eight partitions and its own
 units. The duty of way 0's nine macros comes from a run of the RTL testbench in the same window.
 ``make power_breakdown`` regenerates every table below in ``build/power_breakdown/`` in about
@@ -213,10 +215,86 @@ the macros miss 3 of them in sign-off's activity and 1 in the simulator's run.
 Most of the power does not depend on what the macros do. Their clock pins and the flat macro
 allowance make up 72.3 of the partition's 80.9 mW (89%) and 578 of the top's 692 mW (84%).
 
+Release 1.2
+-----------
+
+Release 1.2 gates each macro's clock with its own bank enable (``runs/release_1_2.rst``). We ran
+``make power_breakdown`` again on its sign-off runs of ``make signoff`` at commit 5616e71's
+layouts, with the same method and checks as above (every class within 0.1% of sign-off's figure,
+every macro's pin classes equal to its instance power):
+
+==============================  ==========================================  ================================================================
+Level                           Run folder                                  DEF sha256 (``inputs`` of ``report.json``)
+==============================  ==========================================  ================================================================
+Partition ``keymatch_way``      ``build/signoff/keymatch_way``              ``e4b4c5e5fe5cecf0620bc862325eea2165caa70cc983077a452b27e6c52102ff``
+Patched top                     ``build/signoff/keymatch-way_enable``       ``6100224d42476b8edc90d2643a626d12c59ed85c4222816708181ad783116bf9``
+==============================  ==========================================  ================================================================
+
+The partition at the workload, against release 1.1's figures above:
+
+=====================================================  ===========  ===========
+Class (mW)                                             Release 1.1  Release 1.2
+=====================================================  ===========  ===========
+Fingerprint bank ``clk`` internal                      4.201        3.379
+Segment banks ``clk`` internal                         33.605       0.826
+Macros' ``ce_in``, ``we_in``, ``rd_out``               0.057        0.058
+Macros' leakage                                        1.160        1.160
+``power.macro_mw``                                     34.500       34.500
+Clock tree buffers and clock gates                     1.690        1.476
+Registers                                              3.647        3.628
+Combinational logic, repair buffers, tie cells         2.089        2.188
+**Total**                                              **80.949**   **47.216**
+=====================================================  ===========  ===========
+
+The cell counts are 265 clock cells (253), 3,500 registers and 10,739 other cells (10,119). The
+macros' clock pins fell from 37.8 mW to 4.2 mW, and the other classes moved by 0.2 mW together.
+The clock tree draws less than before although it has eight more gates, a feed buffer and ten
+delay buffers, because the branch buffers behind a closed macro gate stop with it. The estimate
+of the release 1.2 plan was about 47.5 mW per partition.
+
+The patched top:
+
+=====================================================  ===========  ===========
+Part (mW)                                              Release 1.1  Release 1.2
+=====================================================  ===========  ===========
+Partitions, 8 x the partition's figure                 647.589      377.730
+Own clock tree buffers and clock gates                 5.413        4.369
+Own registers                                          11.844       11.386
+Own combinational logic                                27.386       26.840
+**Total**                                              **692.232**  **420.324**
+=====================================================  ===========  ===========
+
+The top's own cells come to 42.594 mW (44.643 mW). Its tree was rebuilt with the new partition
+views, and the broadcast (19.071 mW), the ingress (8.494 mW) and the command decode (3.722 mW)
+still carry most of them. The plan's estimate was about 425 mW.
+
+The RTL testbench's duty counts of way 0 in the same window, with release 1.2's RTL:
+
+==================================  ======  =====  ==========  ===========
+Macro of way 0 (% of 5,000 edges)   Read    Write  Enable low  Not clocked
+==================================  ======  =====  ==========  ===========
+Fingerprint bank                    77.36   3.12   0.00        19.52
+Stage 0, bank 0                     3.38    0.86   0.00        95.76
+Stage 0, bank 1                     3.42    0.66   0.00        95.92
+Stage 1, bank 0                     2.26    0.64   0.00        97.10
+Stage 1, bank 1                     2.54    0.54   0.00        96.92
+Stage 2, bank 0                     1.62    0.44   0.00        97.94
+Stage 2, bank 1                     1.64    0.46   0.00        97.90
+Stage 3, bank 0                     1.20    0.28   0.00        98.52
+Stage 3, bank 1                     0.94    0.28   0.00        98.78
+==================================  ======  =====  ==========  ===========
+
+No macro is clocked with its enable low, as expected, in way 0 and in the other seven ways of the
+same run. The reads and writes are those of release 1.1 to the edge. In sign-off's annotated
+activity each macro's clock pin toggles on as many edges as ``ce_in`` is high (80.40% against
+80.39% at the fingerprint bank, 1.00% to 4.46% at the segment banks), at the same 2.690 pJ per
+edge, which gives the 4.206 mW of the nine clock pins.
+
 Not measured
 ------------
 
-* No corner but SS, and no window but the load window. The idle window is left out.
+* No corner but SS, and no window but the load window. The idle window is left out of this
+  breakdown; sign-off's own idle runs are in ``runs/release_1_2.rst``.
 * The macros' real power. Their Liberty is typical-only and the 34.5 mW per partition of
   ``power.macro_mw`` is an allowance, not a measurement.
 * The internal power of ``addr_in`` and ``wd_in``, which OpenSTA does not count (2.5 mW per
