@@ -1,14 +1,14 @@
 Key-match integration notes
 ===========================
 
-These notes describe release 1.1 (commit 8eb4bd1), whose views ``make handoff`` writes. Release
-1.1 adds the register ``WAY_ENABLE`` (0x07) to release 1.0 (commit 6003ec3) as an ECO of its
-routed top, as ``plan.rst`` describes. The key-match subsystem is handed over as one hardened
+These notes describe release 1.2, whose views ``make handoff`` writes. Release 1.2 gates each SRAM
+macro's clock with the macro's own chip enable inside the partition, and keeps the register
+``WAY_ENABLE`` (0x07) that release 1.1 (commit 8eb4bd1) added to release 1.0 (commit 6003ec3) as
+an ECO of its routed top, as ``plan.rst`` describes. The key-match subsystem is handed over as one hardened
 block, ``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These
 notes give what the chip needs to place, power, clock, time and test it. The outline, pins and
-bumps are those of release 1.0. The power, drop and slack figures below were measured on the
-patched top. The clock insertion figures are release 1.0's top's; on the path that
-runs/eco_way_enable.rst follows, the patch moved the clock's arrival by under a picosecond. Ports
+bumps are those of release 1.0. The power, drop, slack and clock insertion figures below were
+measured on release 1.2's patched top and partition (``runs/release_1_2.rst``). Ports
 and behaviour are specified in ``interface.rst``, test access in ``test.rst``, and the budgets
 behind the figures below in ``plan.rst``.
 
@@ -19,7 +19,7 @@ Hand-off files
 its level (``keymatch`` or ``keymatch_way``). Only the top's files are needed to build the chip.
 The partition's stand beside them for flat timing and for checks at the partition level.
 
-Release 1.1 hands off release 1.0's partition files unchanged. The top's files are those of the
+The partition's files are release 1.2's own. The top's files are those of the
 patched top, built in ``build/keymatch_eco``, except the bump positions, which are release 1.0's
 because the bumps did not change. The scripts are in ``flow/way`` for the partition and
 ``flow/top`` for the top, whose final, abstract and parasitic stages run on the layout that
@@ -96,10 +96,10 @@ bump of that rail at each. Sign-off's IR analysis feeds each bump at four points
 ==================================  ===================================================
 Figure                              Value
 ==================================  ===================================================
-Power at the workload, SS           692.2 mW: 44.6 mW in the top's cells and 80.9 mW
-                                    in each partition, mostly in its macros
-Static drop at the top              1.59% (VDD), 1.69% (VSS), against 2%
-Static drop inside a partition      0.29%, against 1%
+Power at the workload, SS           420.3 mW: 42.6 mW in the top's cells and 47.2 mW
+                                    in each partition, mostly the macros' flat allowance
+Static drop at the top              1.51% (VDD), 1.47% (VSS), against 2%
+Static drop inside a partition      0.37%, against 1%
 ==================================  ===================================================
 
 The 3% drop of the specification is shared as 2% at the top and 1% in a partition. The analysis
@@ -120,13 +120,14 @@ views give it as clock tree paths, over input slews of 0 to 261 ps:
 =======  ====================  ====================  ====================  ====================
 Corner   Top, shortest (ps)    Top, longest (ps)     Partition, shortest   Partition, longest
 =======  ====================  ====================  ====================  ====================
-SS       368 to 392            434 to 461            175 to 227            217 to 268
-TT       282 to 294            328 to 349            129 to 166            159 to 196
-FF       231 to 238            270 to 284            102 to 127            127 to 151
+SS       356 to 398            440 to 509            174 to 230            215 to 286
+TT       272 to 310            334 to 387            130 to 175            160 to 218
+FF       224 to 259            272 to 315            104 to 140            129 to 174
 =======  ====================  ====================  ====================  ====================
 
-The top's final stage puts the mean register arrival at 432 ps (SS), 325 ps (TT) and 264 ps (FF)
-behind a ``clk`` pin driven by a BUFx4 cell, with 46 ps of spread at SS.
+The ranges span the views' whole table of input slews. The patched top's final stage puts the
+mean register arrival at 445 ps (SS), 331 ps (TT) and 268 ps (FF) behind a ``clk`` pin driven by a
+BUFx4 cell, with 41 ps of spread at SS.
 
 Port timing
 -----------
@@ -172,10 +173,10 @@ estimates.
 ===================================  ========================================================
 Figure                               Value
 ===================================  ========================================================
-Top's own sign-off                   setup +24.2 ps (SS), hold +5.1 ps (FF) (estimate)
-Partition's own sign-off             setup +24.4 ps (SS), hold +7.6 ps (FF) (estimate)
-Flat timing across both levels       setup +21.7 ps (SS), hold +5.1 ps (FF) in func, +21.8 /
-                                     +4.9 ps in bist (estimate)
+Top's own sign-off                   setup +1.9 ps (SS), hold +8.7 ps (FF) (estimate)
+Partition's own sign-off             setup +8.4 ps (SS), hold +7.4 ps (FF) (estimate)
+Flat timing across both levels       setup +15.2 ps (SS), hold +1.7 ps (FF) in func, +15.9 /
+                                     +1.3 ps in bist (estimate)
 ===================================  ========================================================
 
 The margins are thin, so the chip's clock to the block should be balanced to the insertion above
