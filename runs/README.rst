@@ -289,6 +289,66 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - --
      - `bench_contract.rst`_
+   * - 23
+     - d5928a5
+     - keymatch_way
+     - release 1.2 partition: a clock gate per macro, branches per gate beside the root gate, layout derate 1.15 on the macros; sign-off PASS at 47.22 mW, SRAM slack 36.4 ps (six earlier builds in the record)
+     - +8.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 63.3
+     - 14,504
+     - `release_1_2.rst`_
+   * - 24
+     - 036befb
+     - keymatch and patched top
+     - release 1.2 tops: partitions aimed 15 ps ahead of the top's registers, way enable patch with released cells locked; flat setup from -7.3 to +15.2 ps, sign-off PASS at 420.2 and 420.3 mW
+     - +1.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - --
+     - --
+     - `release_1_2.rst`_
+   * - 25
+     - 2f302a0
+     - all three
+     - mutant draws round g, seeds 1 to 5 on release 1.2's RTL with the locked bench: every draw passes the bars, 32 distinct survivors, 20 of them clock gates held open
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `mutant_draws.rst`_
+   * - 26
+     - 5616e71
+     - partition and patched top
+     - power breakdown of release 1.2's sign-off runs: macro clock pins 4.2 mW a partition (37.8 mW at release 1.1), no macro edge with its enable low
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `power_breakdown.rst`_
+   * - 27
+     - dc2d389
+     - all three
+     - release 1.2: ``make -k -j 2 release`` on a fresh clone, SIGNOFF PASS under the release bars at the partition, the top and the patched top, every own check and flat timing, BIST of every macro, hand-off; 79 minutes, exit 0
+     - +1.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - --
+     - --
+     - `release_1_2.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -301,3 +361,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _power_breakdown.rst: power_breakdown.rst
 .. _mutant_draws.rst: mutant_draws.rst
 .. _bench_contract.rst: bench_contract.rst
+.. _release_1_2.rst: release_1_2.rst
