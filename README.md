@@ -21,30 +21,33 @@ routed partition is in [doc/layout_way.png](doc/layout_way.png).
 enable, in place of release 1.1's one gate per way in front of all nine macros, which clocked the
 segment banks without an access on 96 to 99% of the workload's edges (runs/power_breakdown.rst).
 Each wrapper holds a clock gate enabled by the registered bank enable that drives `ce_in` and
-closed while `scan_en` is high. The partition was rebuilt through its whole flow, the top
-(whose RTL is release 1.0's) by its own flow against the new partition views, and release 1.1's
-way enable ECO was applied again to that top by its own stage (runs/release_1_2.rst). The
-partition draws 47.2 mW at the workload against 80.9 mW, and the tops 420.2 mW (base top) and 420.3 mW (patched top) against 692.2 mW.
+closed while `scan_en` is high. The partition was rebuilt through its whole flow, the top (whose
+RTL is release 1.0's) by its own flow against the new partition views, and release 1.1's way
+enable ECO was applied again to that top by its own stage (runs/release_1_2.rst). The partition
+draws 47.2 mW at the workload against 80.9 mW, and the tops 420.2 mW (base top) and 420.3 mW
+(patched top) against 692.2 mW.
 
 `make -k -j 2 release` on a fresh clone of dc2d389 (which differs from 5616e71 only in a release
-fault's planted input) built both levels and the patched top to GDS and gave SIGNOFF PASS under the
-release bars at the partition `keymatch_way` (29 checks, 8 release faults), at the top `keymatch`
-(30 checks, 9 release faults) and at the patched top `keymatch-way_enable` (31 checks, frozen and goals included, 1
-release fault). Every own check and flat timing on both tops, the final equivalence proofs, the BIST of every macro and the hand-off passed, and the run ended with exit 0 after 79 minutes (runs/release_1_2.rst). The goals hold at 47.2 mW for the partition
-and 420.2 and 420.3 mW for the tops.
+fault's planted input) built both levels and the patched top to GDS and gave SIGNOFF PASS under
+the release bars at the partition `keymatch_way` (29 checks, 8 release faults), at the top
+`keymatch` (30 checks, 9 release faults) and at the patched top `keymatch-way_enable` (31 checks,
+frozen and goals included, 1 release fault). Every own check and flat timing on both tops, the
+final equivalence proofs, the BIST of every macro and the hand-off passed, and the run ended with
+exit 0 after 79 minutes (runs/release_1_2.rst). The goals hold at 47.2 mW for the partition and
+420.2 and 420.3 mW for the tops.
 
-The testbench and models of commit b15583a are locked. They hold the macro pins to a contract
-that any correct clocking meets (doc/test.rst), and they passed unchanged on release 1.1 and on
-release 1.2. The mutant draws at seeds 1 to 5 pass sign-off's bars at all three configurations
+The testbench and models of commit b15583a are locked. They hold the macro pins to a contract that
+any correct clocking meets (doc/test.rst), and they passed unchanged on release 1.1 and on release
+1.2. The mutant draws at seeds 1 to 5 pass sign-off's bars at all three configurations
 (runs/mutant_draws.rst, round g). The open items are kept in `signoff/pending`, which the lock's
 list allows; the lock's `tb/pending` is not copied, since sign-off refuses both lists side by
 side.
 
 Release 1.1 (commit 8eb4bd1) added the register `WAY_ENABLE` (0x07), which takes ways out of
-service, as a functional ECO of release 1.0's routed top (commit 6003ec3, runs/eco_way_enable.rst).
-Each release rebuilds from a clone of
-its own commit with `make -k -j 2 release` (runs/release_1_1.rst, runs/release_1_0.rst); their
-checkouts carry their own bench and limits.
+service, as a functional ECO of release 1.0's routed top (commit 6003ec3,
+runs/eco_way_enable.rst). Each release rebuilds from a clone of its own commit with `make -k -j 2
+release` (runs/release_1_1.rst, runs/release_1_0.rst); their checkouts carry their own bench and
+limits.
 
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
 one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
