@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# A stage that fails leaves no output behind, so that make never takes it as done.
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
@@ -6,6 +8,7 @@ include flow/flow.mk
 include flow/top.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/spares.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk

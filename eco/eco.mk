@@ -36,6 +36,7 @@ eco_synth: $(ECO_SYNTH_DIR)/keymatch.v
 ECO_DIR = $(BUILD)/keymatch_eco
 ECO_SCRIPTS = $(FLOW_DIR)/eco
 $(eval $(call top_settings,$(ECO_DIR)/%))
+$(ECO_DIR)/1_patch.odb $(ECO_DIR)/final.odb: private export SPARE_RECORD = $(TOP_SPARE_RECORD)
 
 # NETLIST LISTINGS
 # The released routed top and the patched synthesis, listed cell by cell for the planner.

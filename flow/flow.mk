@@ -48,6 +48,18 @@ $1: export BANK_PATTERN = g_stage\[(\d)\]\..*g_bank\[(\d)\]
 $1: export WAY_CHAINS = 6
 $1: export CHAIN_LIMIT = 800
 $1: export PLACE_DENSITY = 0.60
+$1: export STAGE_LOAD = $(FLOW_DIR)/common/load.tcl
+$1: export SPARE_LEVEL = way
+$1: export SPARE_VT = R
+$1: export SPARE_MACRO_HALO = 1.0
+$1: export SPARE_SEARCH = 12
+$1: export SPARE_UNITS = fingerprint=u_fingerprint.bank_write*,u_fingerprint.bank_enable*,u_fingerprint.bank_address*,u_fingerprint.held*,u_fingerprint.leaving*,u_fingerprint.ready*,u_fingerprint.recent*,u_fingerprint.older* \
+  reply=u_reply.* bist=u_bist.* keypipe=u_keypipe.u_gate_*
+$1: export SPARE_LINES = 24.1,17.5,158,35
+$1: export SPARE_CHANNEL_MAX = 12
+$1: export SPARE_PIN_KEEPOUT = 3.0
+$1: export SPARE_CLOCK_DRIVER = u_clock.u_root_gate.g_x4.u_cell
+$1: export SPARE_CLOCK_PORT = clk
 endef
 $(eval $(call way_settings,$(WAY_DIR)/%))
 $(eval $(call way_settings,way_check))
@@ -64,13 +76,24 @@ $(WAY_DIR)/3_pins.odb: $(WAY_DIR)/2_pdn.odb $(FLOW_DIR)/way/3_pins.tcl
 	$(call layout_stage,$(FLOW_DIR)/way/3_pins.tcl,$<,$@,$(WAY_DIR)/logs/3_pins.log)
 $(WAY_DIR)/4_scan.odb: $(WAY_DIR)/3_pins.odb $(FLOW_DIR)/way/4_scan.tcl
 	$(call layout_stage,$(FLOW_DIR)/way/4_scan.tcl,$<,$@,$(WAY_DIR)/logs/4_scan.log)
-$(WAY_DIR)/5_global.odb: $(WAY_DIR)/4_scan.odb $(FLOW_DIR)/way/5_global.tcl
+$(WAY_DIR)/5_1_place.odb: $(WAY_DIR)/4_scan.odb $(FLOW_DIR)/way/5_1_place.tcl
+	$(call layout_stage,$(FLOW_DIR)/way/5_1_place.tcl,$<,$@,$(WAY_DIR)/logs/5_1_place.log)
+$(WAY_DIR)/5_2_spares.odb: $(WAY_DIR)/5_1_place.odb $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/spare_check.tcl
+	$(call layout_stage,$(FLOW_DIR)/common/spares.tcl,$<,$@,$(WAY_DIR)/logs/5_2_spares.log)
+$(WAY_DIR)/5_global.odb: $(WAY_DIR)/5_2_spares.odb $(FLOW_DIR)/way/5_global.tcl
 	$(call layout_stage,$(FLOW_DIR)/way/5_global.tcl,$<,$@,$(WAY_DIR)/logs/5_global.log)
 $(WAY_DIR)/6_detail.odb: $(WAY_DIR)/5_global.odb $(FLOW_DIR)/way/6_detail.tcl
 	$(call layout_stage,$(FLOW_DIR)/way/6_detail.tcl,$<,$@,$(WAY_DIR)/logs/6_detail.log)
 $(WAY_DIR)/6_detail.def: $(WAY_DIR)/6_detail.odb
 $(WAY_DIR)/6_detail.png: $(WAY_DIR)/6_detail.def $(FLOW_DIR)/common/picture.tcl
 	$(call picture,$(FLOW_DIR)/common/picture.tcl,$<,$@)
+
+# SPARE CELLS
+# The stage that creates the spare clusters writes their record, and every stage after it compares
+# the spares with that record (flow/common/spare_check.tcl).
+WAY_SPARE_STAGES = 5_2_spares.odb 5_global.odb 6_detail.odb 7_cts.odb 8_1_global_route.odb \
+  8_2_detail_route.odb 8_3_eco.odb final.odb
+$(addprefix $(WAY_DIR)/,$(WAY_SPARE_STAGES)): private export SPARE_RECORD = $(WAY_DIR)/reports/spares.txt
 
 # FLOORPLAN AND SCAN TARGETS
 WAY_CHECK_DEF ?= $(WAY_DIR)/6_detail.def
@@ -85,11 +108,12 @@ way_floorplan: $(WAY_DIR)/1_floorplan.odb
 way_pdn: $(WAY_DIR)/2_pdn.odb
 way_pins: $(WAY_DIR)/3_pins.odb
 way_scan: $(WAY_DIR)/4_scan.odb
+way_spares: $(WAY_DIR)/5_2_spares.odb
 way_global: $(WAY_DIR)/5_global.odb
 way_detail: $(WAY_DIR)/6_detail.odb
 way_place: $(WAY_DIR)/6_detail.png
 top_synth: $(SYNTH_DIR)/keymatch.v
-.PHONY: way_check way_equivalence way_synth way_floorplan way_pdn way_pins way_scan way_global way_detail way_place top_synth
+.PHONY: way_check way_equivalence way_synth way_floorplan way_pdn way_pins way_scan way_spares way_global way_detail way_place top_synth
 
 # ABSTRACT
 # Each corner's view is written in a session of its own, from constraints without the port drivers,

@@ -49,8 +49,27 @@ $1: export PLACE_DENSITY = 0.40
 $1: export PORT_BUFFER = BUFx4_ASAP7_75t_R
 $1: export SUPPLY_VOLTAGE = 0.63
 $1: export PARTITION_POWER = 0.075
+$1: export STAGE_LOAD = $(TOP_SCRIPTS)/load.tcl
+$1: export SPARE_LEVEL = top
+$1: export SPARE_VT = R
+$1: export SPARE_MACRO_HALO = 1.0
+$1: export SPARE_SEARCH = 12
+$1: export SPARE_UNITS = command=u_command.* registers=u_registers.* combine=u_combine.* \
+  bist=u_bist_collect.* hash=u_hash.*
+$1: export SPARE_LINES = 151.9,15,722,60 188.9,45,705,60 188.9,15,15,60 188.9,722,722,60
+$1: export SPARE_CHANNEL_MAX = 0
+$1: export SPARE_PIN_KEEPOUT = 0
+$1: export SPARE_CLOCK_DRIVER =
+$1: export SPARE_CLOCK_PORT = clk
 endef
 $(eval $(call top_settings,$(TOP_DIR)/%))
+
+# SPARE CELLS
+# From the stage that creates them on, every stage compares the spares with their record.
+TOP_SPARE_RECORD = $(TOP_DIR)/reports/spares.txt
+TOP_SPARE_STAGES = 5_2_spares.odb 5_global.odb 6_detail.odb 7_cts.odb 8_1_global_route.odb \
+  8_2_detail_route.odb final.odb
+$(addprefix $(TOP_DIR)/,$(TOP_SPARE_STAGES)): private export SPARE_RECORD = $(TOP_SPARE_RECORD)
 
 # TOP STAGES
 # Each stage reads the database of the one before, so a changed script reruns from its own stage.
@@ -66,7 +85,11 @@ $(TOP_DIR)/3_pins.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/3_pins.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/3_pins.tcl,$<,$@,$(TOP_DIR)/logs/3_pins.log)
 $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pins.odb $(TOP_SCRIPTS)/4_scan.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/4_scan.tcl,$<,$@,$(TOP_DIR)/logs/4_scan.log)
-$(TOP_DIR)/5_global.odb: $(TOP_DIR)/4_scan.odb $(TOP_SCRIPTS)/5_global.tcl
+$(TOP_DIR)/5_1_place.odb: $(TOP_DIR)/4_scan.odb $(TOP_SCRIPTS)/5_1_place.tcl
+	$(call layout_stage,$(TOP_SCRIPTS)/5_1_place.tcl,$<,$@,$(TOP_DIR)/logs/5_1_place.log)
+$(TOP_DIR)/5_2_spares.odb: $(TOP_DIR)/5_1_place.odb $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/spare_check.tcl
+	$(call layout_stage,$(FLOW_DIR)/common/spares.tcl,$<,$@,$(TOP_DIR)/logs/5_2_spares.log)
+$(TOP_DIR)/5_global.odb: $(TOP_DIR)/5_2_spares.odb $(TOP_SCRIPTS)/5_global.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/5_global.tcl,$<,$@,$(TOP_DIR)/logs/5_global.log)
 $(TOP_DIR)/6_detail.odb: $(TOP_DIR)/5_global.odb $(TOP_SCRIPTS)/6_detail.tcl
 	$(call layout_stage,$(TOP_SCRIPTS)/6_detail.tcl,$<,$@,$(TOP_DIR)/logs/6_detail.log)
@@ -93,11 +116,12 @@ top_floorplan: $(TOP_DIR)/1_floorplan.odb
 top_pdn: $(TOP_DIR)/2_pdn.odb
 top_pins: $(TOP_DIR)/3_pins.odb
 top_scan: $(TOP_DIR)/4_scan.odb
+top_spares: $(TOP_DIR)/5_2_spares.odb
 top_global: $(TOP_DIR)/5_global.odb
 top_detail: $(TOP_DIR)/6_detail.odb
 top_place: $(TOP_DIR)/6_detail.png
 top_ir: $(TOP_DIR)/reports/6_detail.ir.txt
-.PHONY: top_floorplan top_pdn top_pins top_scan top_global top_detail top_place top_ir
+.PHONY: top_floorplan top_pdn top_pins top_scan top_spares top_global top_detail top_place top_ir
 
 # FLOORPLAN AND SCAN TARGETS
 top_check: export PARTITION = keymatch_way

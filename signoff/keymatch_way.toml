@@ -139,6 +139,14 @@ says = "equivalence: keymatch_way final netlist differs from its RTL"
 needs = ["build/keymatch_way/final.v"]
 release = true
 
+[[fault]]
+name = "spare_moved"
+build = "sed -i -f tests/cases/spare_moved.sed build/keymatch_way/final.def"
+command = "make -o build/keymatch_way/final.def spare_check_way"
+says = "spare_way_05_nand2_0 moved from"
+needs = ["build/keymatch_way/final.def", "build/keymatch_way/reports/spares.txt"]
+release = true
+
 # RELEASE 1.2 POWER
 # With a clock gate per macro the partition is planned at about 47.5 mW at the workload, against
 # 80.95 mW at release 1.1 (runs/power_breakdown.rst, runs/release_1_2.rst).

@@ -1,5 +1,12 @@
+source [file dirname [info script]]/spare_check.tcl
+
 # STAGE REPORTS
+# From the stage that creates the spare cells on (SPARE_RECORD set), each stage first compares the
+# spares with their record, and a difference fails the stage.
 proc report_stage {stage} {
+  if {[info exists ::env(SPARE_RECORD)]} {
+    check_spares
+  }
   set reports $::env(REPORTS)
   file mkdir $reports
   report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/$stage.setup.rpt

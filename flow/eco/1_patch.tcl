@@ -195,9 +195,12 @@ proc ungated {net} {
   }
 }
 
+# Spare flops are never a new register's clock or chain neighbour, since their pins are kept for a
+# later change (doc/plan.rst).
 set chain_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $added} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $added
+      && ![string match spare_* [$inst getName]]} {
     lappend chain_flops $inst
   }
 }
@@ -302,6 +305,10 @@ dict for {group flops} $groups {
     set best_distance 1e18
     set at -1
     for {set index 0} {$index < [llength $members]} {incr index} {
+      if {[string match spare_* [lindex $members $index]]
+          || ($index > 0 && [string match spare_* [lindex $members [expr {$index - 1}]]])} {
+        continue
+      }
       set member [$block findInst [lindex $members $index]]
       lassign [centre $member] mx my
       set distance [expr {abs($mx - $x) + abs($my - $y)}]

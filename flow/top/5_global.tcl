@@ -3,10 +3,6 @@ source $::env(FLOW_DIR)/common/report.tcl
 
 set block [ord::get_db_block]
 
-# FIRST PLACEMENT
-# A placement by wire length alone gives the flops their places for the chains.
-global_placement -density $::env(PLACE_DENSITY)
-
 # SCAN CHAINS
 # The top's own chains use the scan ports that no partition is wired to,
 # which stand in the centre channel. Their flops are cut into equal chains

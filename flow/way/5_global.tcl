@@ -6,8 +6,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The cells were placed by 5_1_place, and the spare clusters stand fixed among them (5_2_spares).
 
 # SCAN CHAINS
 # Flops are cut into equal chains by their place from west to east. Each chain climbs the west half

@@ -38,6 +38,8 @@ if {[file extension $::env(STAGE_OUTPUT)] eq ".txt"} {
       # Flops and clock gates keep the tree as built, and hold buffers their delay at FF.
       if {[string match {*DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} continue
       if {[string match hold* $name]} continue
+      # Spare cells keep the master that they were created with (flow/common/spares.tcl).
+      if {[string match spare_* $name]} continue
       set low [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
       if {[[ord::get_db] findMaster $low] eq "NULL"} continue
       dict set picked $name $low
@@ -67,4 +69,5 @@ foreach line [split [read $file] \n] {
 close $file
 puts "swapped $count cells to the low threshold"
 global_connect
+check_spares
 write_db $::env(STAGE_OUTPUT)
