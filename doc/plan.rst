@@ -358,3 +358,68 @@ x = 325 to 338 um of the 737 um die. The decode copy is on top chain 2 (``scan_i
 register file's copy on top chain 4 (``scan_in[52]``). Each of the two now holds 742 flops and the
 other four top chains keep 734, so the shift length becomes 742 cycles. No scan wire crosses the
 spine, and since 742 is even, neither chain inverts.
+
+Spare cells
+-----------
+
+From release 1.3 on, both levels carry spare cells in their base layers, so that a change of
+function found after the base layers are made can be wired in metal and vias alone. Release 1.2
+had none, and any such change would have needed every layer again. The spares have no function
+in the RTL until a change uses them. They are physical cells of the layout, as taps and fill are,
+and they are counted in every cell, area and utilization figure.
+
+A cluster holds the cells that the likely late changes need near where they are made: a gating or
+polarity term on a control signal, a compare or parity term, one state bit, or a hold or drive fix
+on a routed net.
+
+=======================  =====  ====================================================
+Cell                     Count  Use
+=======================  =====  ====================================================
+INVx1                    2      polarity, delay
+BUFx2                    1      drive, delay
+NAND2x1, NOR2x1          2, 2   gating terms of either polarity
+AND2x2, OR2x2            1, 1   gating terms
+AOI22x1, OAI22x1         1, 1   two-term selects and masks
+XOR2x1, XNOR2x1          1, 1   compare and parity terms
+SDFHx1                   2      state bits, in the scan chains and on the register tree
+TIELOx1, TIEHIx1         1, 1   the gate inputs' tie, and a constant 1 for a change
+=======================  =====  ====================================================
+
+Every cell is of the standard threshold, the design's own. The cluster takes three rows and
+3.0 um, 2.14 um2 in all. Its gate inputs and the flops' D pins are wired to the cluster's low
+tie (``spare_<level>_<cluster>_tie_lo``), and the gate outputs are left open. A change cuts the
+tie wire of the pin that it uses. The flops are ordinary chain members. SE is on ``scan_en``
+from creation, SI comes from the stitching and CLK from the register tree (the way's root gate
+in the partition, ``clk`` at the top), so a change that uses one neither rewires a chain nor
+rebalances the tree. With D tied low they hold 0 in function. Instances are named
+``spare_<level>_<cluster>_<cell>`` (for example ``spare_way_03_nand2_1``).
+
+The clusters are made by the stage ``5_2_spares`` after global placement, when the units have
+places, and before the stitching. Each is put on free sites within 12 um of its target and
+fixed there, and the detailed placement moves the logic around it. Gates, ties and tie nets are
+dont_touch. The flops are fixed but not dont_touch, because the stitching, the tree builder and
+the way enable patch must connect their pins. After every later stage a check compares each
+spare's master, place, orientation and tie wiring with the creation record and stops the flow on
+a difference.
+
+Places:
+
+* Partition, 19 clusters: two in each segment channel at a quarter and three quarters of the
+  macro height, kept 3 um off both macro pin edges, where the hold buffers of the macro inputs
+  go; one at each of the fingerprint stage's update and write-back control, the reply unit, the
+  BIST engine and the key pipe's stage gates, at the median place of their cells; six along the
+  middle of the logic band below the macro row (y = 24.1 um) at a pitch of 29 um; and one in the
+  rows under the fingerprint bank, beside the first key inputs. At a pitch of 35 um the input
+  buffers on the pin edge came 29.1 um from a cluster, too close to the aim to keep.
+* Top, 32 clusters: one at each of the command decoder, the register file, the combiner, the
+  BIST collector and the hasher; and two staggered lines along the spine at a quarter and three
+  quarters of its height with a pitch of 60 um, with the upper line closed at both ends.
+
+A change's wire to a spare adds delay that no resizing can take back, so the figure that we keep
+is the largest distance from a logic cell to the nearest cluster with a free cell of each kind,
+measured on the final layout by ``make spare_distance_way`` and ``spare_distance_top``. We aim at
+30 um in the partition and 40 um at the top.
+
+The cost is small. The partition's 323 spare cells take 41 um2 (0.18% of its core) and the top's
+544 take 69 um2. The gates draw leakage only. The 38 and 64 spare flops are clocked and add
+their clock pin power.

@@ -55,7 +55,7 @@ $1: export SPARE_MACRO_HALO = 1.0
 $1: export SPARE_SEARCH = 12
 $1: export SPARE_UNITS = fingerprint=u_fingerprint.bank_write*,u_fingerprint.bank_enable*,u_fingerprint.bank_address*,u_fingerprint.held*,u_fingerprint.leaving*,u_fingerprint.ready*,u_fingerprint.recent*,u_fingerprint.older* \
   reply=u_reply.* bist=u_bist.* keypipe=u_keypipe.u_gate_*
-$1: export SPARE_LINES = 24.1,17.5,158,35
+$1: export SPARE_LINES = 24.1,15,160,29 1.5,9,9,1
 $1: export SPARE_CHANNEL_MAX = 12
 $1: export SPARE_PIN_KEEPOUT = 3.0
 $1: export SPARE_CLOCK_DRIVER = u_clock.u_root_gate.g_x4.u_cell

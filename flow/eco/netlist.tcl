@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/top/load.tcl
 
 # NETLIST LISTING
 # One line for each cell and each connected pin, for the patch planner. Cells without signal pins
-# (fill, taps, decaps) are left out.
+# (fill, taps, decaps) are left out, and so are the spare cells, which the RTL does not hold and
+# the patch never uses.
 set block [ord::get_db_block]
 set listing [open $::env(STAGE_OUTPUT) w]
 
@@ -14,6 +15,9 @@ foreach bterm [$block getBTerms] {
 }
 
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set master [$inst getMaster]
   set pins {}
   foreach iterm [$inst getITerms] {
