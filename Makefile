@@ -9,6 +9,7 @@ include flow/top.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/spares.mk
+include scripts/spares.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include flow/equivalence.mk
@@ -29,7 +30,7 @@ help:
 	@echo "make bist_macros   BIST of the RTL top with a stuck bit in each macro in turn"
 	@echo "make signoff       every level and the ECO from a clean build, sign-off and the own checks"
 	@echo "make release       the sign-off under the release bars, BIST of every macro and the hand-off"
-	@echo "make handoff       views, parasitics, constraints and scan chains of both levels"
+	@echo "make handoff       views, parasitics, constraints, scan chains and spare cells of both levels"
 	@echo "make drc_draws     DRC of four more window draws at each level, compared with the whole runs"
 .PHONY: help
 
@@ -58,8 +59,10 @@ early_top: $(TOP_DIR)/6_detail.def
 
 # FLOW CHECKS
 # Floorplan and scan targets on the placed databases, the top's IR feed points against its grid,
-# and the final stage's slack and router violations of each level against signoff/pending.
-checks: way_check top_check top_feed_points stage_slack router_drc
+# the final stage's slack and router violations of each level against signoff/pending, and the
+# spare cells against their record and their distance from the logic.
+checks: way_check top_check top_feed_points stage_slack router_drc spare_check_way spare_check_top \
+  spare_distance_way spare_distance_top spare_distance_cases
 
 # Each level has a target of its own, so that the partition's checks run before the top is built.
 stage_slack: stage_slack_way stage_slack_top
@@ -79,7 +82,7 @@ router_drc_top:
 # Both levels' own flows, then the way enable ECO on the routed top through detailed routing, with
 # its function checks, equivalence and flow checks.
 ci: function place early checks final_equivalence bist_macros eco_ci
-eco_ci: function_eco eco_final eco_equivalence eco_checks
+eco_ci: function_eco eco_final eco_equivalence eco_checks spare_check_eco spare_distance_eco
 function_eco: eco_sources
 	signoff run signoff/keymatch-way_enable.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_eco
 .PHONY: ci eco_ci function_eco
@@ -121,7 +124,8 @@ signoff_top: top_route signoff_way
 signoff_eco: eco_route signoff_way
 	signoff run signoff/keymatch-way_enable.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/keymatch-way_enable
 signoff: signoff_way signoff_top own_checks flat_timing final_equivalence \
-  signoff_eco eco_own_checks eco_flat_timing eco_equivalence eco_checks
+  signoff_eco eco_own_checks eco_flat_timing eco_equivalence eco_checks spare_checks \
+  spare_distance_way spare_distance_top spare_distance_eco spare_distance_cases
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 flat_timing: | signoff_top
 eco_own_checks eco_flat_timing: | signoff_eco own_checks flat_timing

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Included by the top Makefile after flow/flow.mk, flow/top.mk and eco/eco.mk. Each level's layout,
-# abstract, timing views, netlist, parasitics, constraints and scan chains are collected in
-# build/handoff/LEVEL. The partition and the patched top are handed off.
+# abstract, timing views, netlist, parasitics, constraints, scan chains and spare cells are
+# collected in build/handoff/LEVEL. The partition and the patched top are handed off.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_MODES = func shift bist
@@ -53,6 +53,16 @@ $(HANDOFF)/keymatch/keymatch_scan_chains.csv: $(ECO_DIR)/final.v $(WAY_DIR)/fina
 	$(call chain_file,keymatch,$@,$(HANDOFF_WORK)/keymatch,$(ECO_CHAIN_REPORT),$<,$(WAY_CHAIN_REPORT),$(WAY_DIR)/final.v) \
 	  || (rm -f $@; exit 1)
 
+# SPARE CELLS
+# The stage that creates the clusters writes their record, so the final DEF stands for it.
+SPARE_SCRIPTS = scripts/spare_table.py scripts/spare_distance.py
+
+$(HANDOFF)/keymatch_way/keymatch_way_spares.csv: $(WAY_DIR)/final.def $(SPARE_SCRIPTS)
+	python3 scripts/spare_table.py $< --record $(WAY_DIR)/reports/spares.txt --output $@
+
+$(HANDOFF)/keymatch/keymatch_spares.csv: $(ECO_DIR)/final.def $(SPARE_SCRIPTS)
+	python3 scripts/spare_table.py $< --record $(TOP_DIR)/reports/spares.txt --output $@
+
 # COLLECTION
 # $(call level_handoff,LEVEL,BUILD_FOLDER)
 define copy_view
@@ -62,7 +72,8 @@ endef
 
 define level_handoff
 $1_HANDOFF = $(addprefix $(HANDOFF)/$1/,$1.gds $1.v $1.lef $(foreach corner,$(WAY_CORNERS),$1_$(corner).lib) \
-  $(foreach corner,$(WAY_CORNERS),$1_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$1.$(mode).sdc) $1_scan_chains.csv)
+  $(foreach corner,$(WAY_CORNERS),$1_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$1.$(mode).sdc) $1_scan_chains.csv \
+  $1_spares.csv)
 
 $(HANDOFF)/$1/$1.gds: $2/final.gds
 	$$(copy_view)

@@ -1,0 +1,1 @@
+/^COMPONENTS /,/^END COMPONENTS/{/^    - spare_way_01_/d}
