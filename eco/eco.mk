@@ -123,6 +123,7 @@ ECO_FINAL_NETLIST ?= $(ECO_DIR)/final.v
 $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
 
 eco_equivalence: $(ECO_FINAL_NETLIST) $(ECO_SRC)/patched
+	@$(call count_spares,$<)
 	$(call prove_final_equal,keymatch,$<,$(ECO_TOP_SOURCES),$(EQUIVALENCE_DIR)/eco,keymatch_way,scan_out)
 .PHONY: eco_equivalence
 

@@ -40,16 +40,28 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # The outline is set at 62% with flops counted at their scan size. Row snapping moves that by under
 # 0.3 points, and repair during placement adds about one point, so 2 points either way are allowed.
+# Spare cells count as logic, since they keep their sites.
+set spare_pattern {^spare_[a-z]+_\d+_[a-z0-9]+_\d+$}
+set spare_flop_pattern {^spare_[a-z]+_\d+_dff_\d+$}
 set used 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
-  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  set used [expr {$used + $area}]
+  if {[regexp $spare_pattern [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $used / $core_area}]
 set target $::env(CORE_UTILIZATION)
 verdict utilization [expr {abs($utilization - $target) <= 2.0}] \
-  [format "%.2f%% of the core, target %s%% +-2" $utilization $target]
+  [format "%.2f%% of the core with %d spare cells (%.1f um2, %.2f%%), target %s%% +-2" $utilization \
+    $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $core_area}] $target]
 
 # KEEP-OUTS
 # No standard cell may stand within the halo of a macro.
@@ -179,23 +191,31 @@ proc scan_loads {net depth} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$cell getMaster] getName]]} {
+    incr scan_flops
+    if {[regexp $spare_flop_pattern [$cell getName]]} { incr spare_flops }
+  }
 }
 set lengths {}
+set spares {}
 set broken {}
 set seen 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
   set net [$bterm getNet]
   set length 0
+  set spare 0
   set ends 0
   while {$length <= 100000} {
     set loads [scan_loads $net 0]
     set flops [lsearch -all -inline -index 0 $loads flop]
     if {[llength $flops] == 1} {
+      set flop [lindex $flops 0 1]
       incr length
-      set net [[[lindex $flops 0 1] findITerm QN] getNet]
+      if {[regexp $spare_flop_pattern [$flop getName]]} { incr spare }
+      set net [[$flop findITerm QN] getNet]
       if {$net eq "NULL"} break
       continue
     }
@@ -206,14 +226,23 @@ foreach bterm [$block getBTerms] {
   }
   if {!$ends} { lappend broken $chain }
   dict set lengths $chain $length
+  dict set spares $chain $spare
   incr seen $length
 }
-set longest [expr {[dict size $lengths] ? [tcl::mathfunc::max {*}[dict values $lengths]] : 0}]
+set longest 0
+set longest_spares 0
+dict for {chain length} $lengths {
+  if {$length > $longest} {
+    set longest $length
+    set longest_spares [dict get $spares $chain]
+  }
+}
+set spares_seen [tcl::mathop::+ 0 {*}[dict values $spares]]
 verdict chains [expr {[dict size $lengths] == $::env(WAY_CHAINS) && [llength $broken] == 0 \
   && $seen == $scan_flops && $scan_flops > 0}] \
-  "[dict size $lengths] chains of $::env(WAY_CHAINS), $seen of $scan_flops scan flops, unended [join $broken {, }]"
+  "[dict size $lengths] chains of $::env(WAY_CHAINS), $seen of $scan_flops scan flops, $spares_seen of $spare_flops spare flops ([dict values $spares] by chain), unended [join $broken {, }]"
 verdict chain-length [expr {$longest <= $::env(CHAIN_LIMIT) && $longest > 0}] \
-  "longest $longest flops, limit $::env(CHAIN_LIMIT)"
+  "longest $longest flops ($longest_spares spare), limit $::env(CHAIN_LIMIT)"
 
 # ROUTING LAYERS
 # The flow's top routing layer, and every pin and wire in the file, stay at or below it.

@@ -100,7 +100,10 @@ verdict pin-sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
 # KEEP-OUTS
-# No standard cell stands on a partition.
+# No standard cell stands on a partition. The top's spare cells are checked with the rest.
+set spare_pattern {^spare_[a-z]+_\d+_[a-z0-9]+_\d+$}
+set spare_flop_pattern {^spare_[a-z]+_\d+_dff_\d+$}
+set spare_cells [llength [lsearch -all -regexp [lmap cell $cells { $cell getName }] $spare_pattern]]
 set intruders 0
 foreach part $partitions {
   set box [$part getBBox]
@@ -112,7 +115,8 @@ foreach part $partitions {
     }
   }
 }
-verdict keep-outs [expr {$intruders == 0}] "$intruders cells over a partition"
+verdict keep-outs [expr {$intruders == 0}] \
+  "$intruders cells over a partition, of [llength $cells] checked with $spare_cells spare cells"
 
 # SCAN CHAINS
 # The top's own chains run from its last scan_in ports through its scan flops to the matching
@@ -142,11 +146,16 @@ proc scan_loads {net depth} {
 }
 
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$cell getMaster] getName]]} {
+    incr scan_flops
+    if {[regexp $spare_flop_pattern [$cell getName]]} { incr spare_flops }
+  }
 }
 set first [expr {[llength $partitions] * $::env(WAY_CHAINS)}]
 set lengths {}
+set spares {}
 set broken {}
 set seen 0
 for {set chain $first} {$chain < $first + $::env(TOP_CHAINS)} {incr chain} {
@@ -157,13 +166,16 @@ for {set chain $first} {$chain < $first + $::env(TOP_CHAINS)} {incr chain} {
   }
   set net [$bterm getNet]
   set length 0
+  set spare 0
   set ends 0
   while {$length <= 100000} {
     set loads [scan_loads $net 0]
     set flops [lsearch -all -inline -index 0 $loads flop]
     if {[llength $flops] == 1} {
+      set flop [lindex $flops 0 1]
       incr length
-      set net [[[lindex $flops 0 1] findITerm QN] getNet]
+      if {[regexp $spare_flop_pattern [$flop getName]]} { incr spare }
+      set net [[$flop findITerm QN] getNet]
       if {$net eq "NULL"} break
       continue
     }
@@ -174,13 +186,22 @@ for {set chain $first} {$chain < $first + $::env(TOP_CHAINS)} {incr chain} {
   }
   if {!$ends} { lappend broken $chain }
   dict set lengths $chain $length
+  dict set spares $chain $spare
   incr seen $length
 }
-set longest [expr {[dict size $lengths] ? [tcl::mathfunc::max {*}[dict values $lengths]] : 0}]
+set longest 0
+set longest_spares 0
+dict for {chain length} $lengths {
+  if {$length > $longest} {
+    set longest $length
+    set longest_spares [dict get $spares $chain]
+  }
+}
+set spares_seen [tcl::mathop::+ 0 {*}[dict values $spares]]
 verdict chains [expr {[llength $broken] == 0 && $seen == $scan_flops && $scan_flops > 0}] \
-  "$::env(TOP_CHAINS) chains from scan_in\[$first\], $seen of $scan_flops scan flops, unended [join $broken {, }]"
+  "$::env(TOP_CHAINS) chains from scan_in\[$first\], $seen of $scan_flops scan flops, $spares_seen of $spare_flops spare flops ([dict values $spares] by chain), unended [join $broken {, }]"
 verdict chain-length [expr {$longest <= $::env(CHAIN_LIMIT) && $longest > 0}] \
-  "longest $longest flops, limit $::env(CHAIN_LIMIT)"
+  "longest $longest flops ($longest_spares spare), limit $::env(CHAIN_LIMIT)"
 
 # ROUTING LAYERS
 # Signals route to M7 at most, and no pin or signal wire lies above it.

@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 15.0
+SPARE = re.compile(r"spare_[a-z]+_\d+_([a-z0-9]+)_\d+")
 
 
 def fail(message):
@@ -54,6 +55,30 @@ def standard_cell_power(run, window):
     return values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
 
 
+# Spare cells by the run's power of each instance, in uW: all of it, their leakage, and the flops'
+# internal power, which is mostly their clock pins.
+def spare_power(run):
+    path = Path(run) / "power" / "instances.tsv"
+    if not path.is_file():
+        fail(f"{path} is missing")
+    count, total, leakage, flops = 0, 0.0, 0.0, 0.0
+    for number, line in enumerate(path.read_text().splitlines()[1:], 2):
+        row = line.split("\t")
+        spare = SPARE.fullmatch(row[0])
+        if not spare:
+            continue
+        try:
+            internal, _, leak, watts = map(float, row[2:])
+        except ValueError:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        count += 1
+        total += watts * 1e6
+        leakage += leak * 1e6
+        if spare[1] == "dff":
+            flops += internal * 1e6
+    return count, total, leakage, flops
+
+
 def partitions(run, name):
     path = Path(run) / "power" / "instances.tsv"
     if not path.is_file():
@@ -73,6 +98,16 @@ power = {}
 for level, load, idle, copies in (("top", top_load, top_idle, 1), ("partition", way_load, way_idle, count)):
     power[level] = (standard_cell_power(load, "load"), standard_cell_power(idle, "idle"), copies)
     print(f"{level:10s} load {power[level][0]:8.3f} mW  idle {power[level][1]:8.3f} mW  x {copies}")
+
+# The clock nets to the spare flops are counted with the clock tree that drives them, so only the
+# spares' own pins are told apart.
+for level, load_run, idle_run in (("top", top_load, top_idle), ("partition", way_load, way_idle)):
+    count, load_uw, _, _ = spare_power(load_run)
+    idle_count, idle_uw, leakage, flops = spare_power(idle_run)
+    if idle_count != count:
+        fail(f"{load_run} has {count} spare cells, {idle_run} {idle_count}")
+    print(f"{level:10s} spares {count} cells: load {load_uw:.2f} uW, idle {idle_uw:.2f} uW "
+          f"({leakage:.2f} leakage, {flops:.2f} in the flops), in the figures above")
 
 load = sum(value[0] * value[2] for value in power.values())
 idle = sum(value[1] * value[2] for value in power.values())

@@ -5,7 +5,9 @@ from pathlib import Path
 
 FOLLOWERS = [("CKINV", 1), ("INV", 1), ("BUF", 0), ("HB", 0)]  # cells a chain may pass, and their inversion
 DEPTH = 40
-WAY_COLUMNS = ["chain", "scan_in", "scan_out", "length", "position", "flop", "inverted_in", "inverted_out"]
+WAY_COLUMNS = ["chain", "scan_in", "scan_out", "length", "position", "flop", "inverted_in", "inverted_out",
+               "spare", "spare_flops"]
+SPARE_FLOP = re.compile(r"(.*/)?spare_[a-z]+_\d+_dff_\d+")
 TOP_COLUMNS = WAY_COLUMNS[:6] + ["partition", "partition_chain"] + WAY_COLUMNS[6:]
 
 
@@ -307,23 +309,28 @@ def write(arguments):
         fail(f"{arguments.netlist}: scan_in bits {sorted(set(inputs) ^ set(chains))} carry no chain")
 
     rows = [",".join(columns)]
+    spares = {}
     for bit in sorted(chains):
         chain = chains[bit]
+        spares[bit] = sum(1 for flop in chain["flops"] if SPARE_FLOP.fullmatch(flop))
         for position, (flop, inverted) in enumerate(zip(chain["flops"], chain["inverted"]), 1):
             if re.search(r"[,\"\s]", flop):
                 fail(f"{flop} cannot stand in a CSV field")
             values = {"chain": bit, "scan_in": f"scan_in[{bit}]", "scan_out": f"scan_out[{chain['out']}]",
                       "length": len(chain["flops"]), "position": position, "flop": flop,
                       "partition": chain["partition"], "partition_chain": chain["partition_chain"],
-                      "inverted_in": inverted, "inverted_out": inverted ^ chain["total"]}
+                      "inverted_in": inverted, "inverted_out": inverted ^ chain["total"],
+                      "spare": int(bool(SPARE_FLOP.fullmatch(flop))), "spare_flops": spares[bit]}
             rows.append(",".join(str(values[column]) for column in columns))
     Path(arguments.output).write_text("\n".join(rows) + "\n")
     lengths = [len(chain["flops"]) for chain in chains.values()]
     print(f"scan_chains: {len(chains)} chains, {sum(lengths)} flops, longest {max(lengths)}, to {arguments.output}")
+    print(f"scan_chains: {sum(spares.values())} of the {sum(lengths)} flops are spare flops, "
+          f"{' '.join(str(spares[bit]) for bit in sorted(spares))} by chain")
 
 
 # CROSS-CHECK
-# The chains of a written file against the lengths and inversions per port in the shift
+# The chains of a written file against the lengths, inversions and spare flops per port in the shift
 # testbench that scripts/scan_shift.tcl writes from the chain reports.
 def compare(arguments):
     lines = read_text(arguments.chains).rstrip("\n").split("\n")
@@ -334,23 +341,29 @@ def compare(arguments):
     for number, line in enumerate(lines[1:], 2):
         values = dict(zip(columns, line.split(",")))
         if len(line.split(",")) != len(columns) or not all(values[name].isdigit() for name in
-                                                              ("chain", "length", "position")):
+                                                              ("chain", "length", "position", "spare_flops")):
             fail(f"{arguments.chains}:{number}: cannot read '{line}'")
         bit = int(values["chain"])
         chain = chains.setdefault(bit, {"length": int(values["length"]), "count": 0, "inverted": set(),
-                                        "ports": (values["scan_in"], values["scan_out"])})
+                                        "ports": (values["scan_in"], values["scan_out"]),
+                                        "spare_flops": int(values["spare_flops"]), "spares": 0})
         chain["count"] += 1
         if (int(values["position"]) != chain["count"] or int(values["length"]) != chain["length"]
                 or (values["scan_in"], values["scan_out"]) != chain["ports"]
-                or values["inverted_in"] not in ("0", "1") or values["inverted_out"] not in ("0", "1")):
+                or values["inverted_in"] not in ("0", "1") or values["inverted_out"] not in ("0", "1")
+                or int(values["spare_flops"]) != chain["spare_flops"]):
             fail(f"{arguments.chains}:{number}: out of order or unlike the chain's other lines")
+        if values["spare"] != str(int(bool(SPARE_FLOP.fullmatch(values["flop"])))):
+            fail(f"{arguments.chains}:{number}: spare is {values['spare']} for {values['flop']}")
         chain["inverted"].add(int(values["inverted_in"]) ^ int(values["inverted_out"]))
+        chain["spares"] += int(values["spare"])
 
     bench = read_text(arguments.bench)
     found = {}
     for name, pattern in (("chains", r"localparam int CHAINS = (\d+);"),
                           ("length", r"int\s+length \[CHAINS\] = '\{([^}]*)\};"),
-                          ("inverted", r"bit\s+inverted \[CHAINS\] = '\{([^}]*)\};")):
+                          ("inverted", r"bit\s+inverted \[CHAINS\] = '\{([^}]*)\};"),
+                          ("spares", r"int\s+spares \[CHAINS\] = '\{([^}]*)\};")):
         match = re.search(pattern, bench)
         if not match:
             fail(f"{arguments.bench} gives no {name}")
@@ -361,14 +374,18 @@ def compare(arguments):
         if chain["count"] != chain["length"] or len(chain["inverted"]) != 1:
             fail(f"{arguments.chains}: chain {bit} lists {chain['count']} of {chain['length']} flops "
                  f"or changes its inversion")
+        if chain["spares"] != chain["spare_flops"]:
+            fail(f"{arguments.chains}: chain {bit} marks {chain['spares']} spare flops and gives {chain['spare_flops']}")
         if chain["ports"] != (f"scan_in[{bit}]", f"scan_out[{bit}]"):
             fail(f"{arguments.chains}: chain {bit} runs from {chain['ports'][0]} to {chain['ports'][1]}")
-        shift = (found["length"][bit], found["inverted"][bit])
-        ours = (chain["length"], chain["inverted"].pop())
+        shift = (found["length"][bit], found["inverted"][bit], found["spares"][bit])
+        ours = (chain["length"], chain["inverted"].pop(), chain["spares"])
         if shift != ours:
-            fail(f"chain {bit}: {ours[0]} flops inverting {ours[1]} here, {shift[0]} inverting {shift[1]} in the "
-                 f"shift testbench")
-    print(f"scan_chains: {len(chains)} chains of {arguments.chains} agree with {arguments.bench}")
+            fail(f"chain {bit}: {ours[0]} flops inverting {ours[1]} with {ours[2]} spares here, {shift[0]} inverting "
+                 f"{shift[1]} with {shift[2]} spares in the shift testbench")
+    spares = sum(chain["spares"] for chain in chains.values())
+    print(f"scan_chains: {len(chains)} chains of {arguments.chains}, with {spares} spare flops, agree with "
+          f"{arguments.bench}")
 
 
 parser = argparse.ArgumentParser()

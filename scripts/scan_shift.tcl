@@ -25,7 +25,8 @@ proc instances {text master_pattern} {
 }
 
 # CHAIN REPORT
-# Each chain line is followed by its flops, one to a line.
+# Each chain line is followed by its flops, one to a line. A chain is kept as its port bit, length,
+# inversion and number of spare flops.
 proc read_chains {path} {
   set lines [split [string trimright [read_file $path] \n] \n]
   set header [lindex $lines 0]
@@ -35,11 +36,14 @@ proc read_chains {path} {
   set chains {}
   set counts {}
   foreach line [lrange $lines 1 end] {
-    if {[regexp {^  \S+$} $line] && [llength $counts] > 0} {
+    if {[regexp {^  (\S+)$} $line -> flop] && [llength $counts] > 0} {
       lset counts end [expr {[lindex $counts end] + 1}]
+      if {[regexp {^spare_[a-z]+_\d+_dff_\d+$} $flop]} {
+        lset chains end 3 [expr {[lindex $chains end 3] + 1}]
+      }
     } elseif {[regexp {^(\d+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (yes|no)$} $line -> chain length in out inverted]} {
       if {$in != $out} { fail "$path: chain $chain runs from scan_in\[$in\] to scan_out\[$out\]" }
-      lappend chains [list $in $length [expr {$inverted eq "yes"}]]
+      lappend chains [list $in $length [expr {$inverted eq "yes"}] 0]
       lappend counts 0
     } else {
       fail "$path: cannot read '$line'"
@@ -74,8 +78,8 @@ if {[info exists ::env(PARTITION_NETLIST)] && $::env(PARTITION_NETLIST) ne ""} {
     set name [lindex $pair 1]
     if {![regexp {\[(\d+)\]} $name -> way]} { fail "cannot tell the way of $name" }
     foreach chain $partition_chains {
-      lassign $chain in length inverted
-      lappend chains [list [expr {$way * [llength $partition_chains] + $in}] $length $inverted]
+      lassign $chain in length inverted spares
+      lappend chains [list [expr {$way * [llength $partition_chains] + $in}] $length $inverted $spares]
     }
     foreach macro $partition_macros {
       lappend macros [list [lindex $macro 0] "$name .[lindex $macro 1]"]
@@ -98,16 +102,20 @@ set width [expr {$msb + 1}]
 # Every scan port bit must carry exactly one chain.
 set length_of [lrepeat $width -1]
 set inverted_of [lrepeat $width 0]
+set spares_of [lrepeat $width 0]
 foreach chain $chains {
-  lassign $chain in length inverted
+  lassign $chain in length inverted spares
   if {$in >= $width} { fail "chain on scan_in\[$in\] is outside the $width ports" }
   if {[lindex $length_of $in] >= 0} { fail "two chains on scan_in\[$in\]" }
   lset length_of $in $length
   lset inverted_of $in $inverted
+  lset spares_of $in $spares
 }
 set unused [lsearch -all $length_of -1]
 if {[llength $unused] > 0} { fail "no chain on scan_in bits $unused" }
 set longest [tcl::mathfunc::max {*}$length_of]
+set flops [tcl::mathop::+ {*}$length_of]
+set spare_flops [tcl::mathop::+ {*}$spares_of]
 
 # TESTBENCH
 set connections {}
@@ -133,6 +141,7 @@ module scan_shift_tb;
   logic \[CHAINS-1:0\] sent \[CYCLES\];
   int                length \[CHAINS\] = '{[join $length_of {, }]};
   bit                inverted \[CHAINS\] = '{[join $inverted_of {, }]};
+  int                spares \[CHAINS\] = '{[join $spares_of {, }]};
   int                errors = 0;
   int                macro_edges = 0;
 
@@ -203,6 +212,7 @@ puts $bench "
 
     \$display(\"SCAN %0d chains, longest %0d, %0d cycles, %0d mismatches\", CHAINS, $longest, CYCLES,
              errors);
+    \$display(\"SCAN %0d of the $flops chain flops are spare flops\", spares.sum());
     \$display(\"SCAN %0d macros, %0d macro clock edges, %0d words changed\", [llength $macros], macro_edges,
              changed_words());
     if (errors == 0 && macro_edges == 0 && changed_words() == 0 && [llength $macros] > 0) begin
@@ -224,3 +234,4 @@ puts $list [join [concat $models [list $::env(PLATFORM_DIR)/verilog/stdcell/empt
   [lmap source $sources { file normalize $source }] [list [file normalize $output/scan_shift_tb.sv]]] \n]
 close $list
 puts "scan_shift: [llength $chains] chains on $width ports, longest $longest, [llength $macros] macros"
+puts "scan_shift: $spare_flops of the $flops chain flops are spare flops, [join $spares_of { }] by port"

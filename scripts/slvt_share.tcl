@@ -6,12 +6,12 @@ proc fail {message} {
 }
 
 # CELL COUNT
-# Fill, decap and tap cells are left out. Every line must be one of the forms that write_verilog
-# gives, so that no cell is missed.
+# Fill, decap and tap cells are left out. Spare cells count like any other cell. Every line must be
+# one of the forms that write_verilog gives, so that no cell is missed.
 proc count_cells {path} {
   if {![file readable $path]} { fail "$path is missing" }
   set file [open $path]
-  set cells {all 0 SL 0}
+  set cells {all 0 SL 0 spare 0 spare_SL 0}
   set blocks {}
   set modules {}
   set number 0
@@ -22,6 +22,10 @@ proc count_cells {path} {
       if {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $master -> flavour]} {
         dict incr cells all
         dict incr cells $flavour
+        if {[regexp {^spare_[a-z]+_\d+_[a-z0-9]+_\d+$} $name]} {
+          dict incr cells spare
+          if {$flavour eq "SL"} { dict incr cells spare_SL }
+        }
       } else {
         dict lappend blocks $master $name
       }
@@ -55,11 +59,16 @@ dict for {master names} $blocks {
 }
 if {$placed == 0} { fail "$top_path places no partition" }
 
-set total [dict create all [expr {[dict get $top all] + $placed * [dict get $partition all]}] \
-  SL [expr {[dict get $top SL] + $placed * [dict get $partition SL]}]]
-puts [format "top        %7d cells  %6d SLVT  %5.1f %%" [dict get $top all] [dict get $top SL] [share $top]]
-puts [format "partition  %7d cells  %6d SLVT  %5.1f %%  (%d placed)" [dict get $partition all] \
-  [dict get $partition SL] [share $partition] $placed]
+set total [dict create]
+foreach key {all SL spare spare_SL} {
+  dict set total $key [expr {[dict get $top $key] + $placed * [dict get $partition $key]}]
+}
+puts [format "top        %7d cells  %6d SLVT  %5.1f %%  (%d spare)" [dict get $top all] [dict get $top SL] \
+  [share $top] [dict get $top spare]]
+puts [format "partition  %7d cells  %6d SLVT  %5.1f %%  (%d spare, %d placed)" [dict get $partition all] \
+  [dict get $partition SL] [share $partition] [dict get $partition spare] $placed]
+puts [format "spares     %7d cells  %6d SLVT, counted in the cells of both levels" [dict get $total spare] \
+  [dict get $total spare_SL]]
 set figure [share $total]
 puts [format "%-4s both levels %d cells, %d SLVT, %.1f %% against %.0f %%" \
   [expr {$figure <= $limit ? "pass" : "FAIL"}] [dict get $total all] [dict get $total SL] $figure $limit]
