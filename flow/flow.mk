@@ -153,6 +153,7 @@ $1: export SRAM_FEED_BUFFER = BUFx24_ASAP7_75t_L
 $1: export SRAM_PAD_BUFFER = BUFx12f_ASAP7_75t_L
 $1: export SRAM_BRANCH_LEAD_PS = 12
 $1: export LAYOUT_MACRO_DERATE = 1.15
+$1: export LAYOUT_MACRO_HOLD_PS = 14
 $1: export SETUP_MARGIN = 20
 $1: export HOLD_MARGIN = 5
 endef

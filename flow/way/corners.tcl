@@ -50,6 +50,11 @@ proc read_constraints {} {
   # more on each read, so that repair keeps the read paths at the project's 25 ps SRAM target
   # (scripts/sram_slack.tcl) and not only at the setup margin. Sign-off keeps 1.10.
   set_timing_derate -late -cell_delay $::env(LAYOUT_MACRO_DERATE) [get_lib_cells */fakeram_*]
+  # The macros' data inputs are held to LAYOUT_MACRO_HOLD_PS of hold uncertainty in place of the
+  # constraints' 8 ps. The macro branches are aimed at SS, and at FF one landed 9.4 ps after the
+  # register mean in release 1.3's first build, which left 12.0 ps of hold on a write data pin
+  # (release 1.2: 15.2 ps). Their setup slack is near 200 ps, so the buffers cost nothing there.
+  set_clock_uncertainty -hold $::env(LAYOUT_MACRO_HOLD_PS) [get_pins *u_macro/clk]
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_multicycle_path -setup 15 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 14 -from [get_ports {scan_en test_mode}]
