@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/spare_eco/spare_eco.mk
 include flow/top.mk
 include eco/eco.mk
 include flow/handoff.mk
@@ -32,6 +33,7 @@ help:
 	@echo "make release       the sign-off under the release bars, BIST of every macro and the hand-off"
 	@echo "make handoff       views, parasitics, constraints, scan chains and spare cells of both levels"
 	@echo "make drc_draws     DRC of four more window draws at each level, compared with the whole runs"
+	@echo "make spare_trial   a metal-only change through a spare cluster on a copy of the routed partition"
 .PHONY: help
 
 # FUNCTION
