@@ -27,7 +27,7 @@ $(SPARE_TRIAL_DIR)/%: export REPORTS = $(SPARE_TRIAL_DIR)/reports
 $(SPARE_TRIAL_DIR)/%: export SPARE_RECORD = $(SPARE_TRIAL_START)/spares.txt
 $(SPARE_TRIAL_DIR)/%: export SPARE_ECO_CHANGED = $(SPARE_TRIAL_DIR)/changed_nets.txt
 $(SPARE_TRIAL_DIR)/%: export SPARE_ECO_SDC = constraints/keymatch_way.func.sdc
-$(SPARE_TRIAL_DIR)/%: THREADS = $(SPARE_TRIAL_THREADS)
+$(SPARE_TRIAL_DIR)/%: private THREADS = $(SPARE_TRIAL_THREADS)
 
 # The change keeps to the first three metals and their vias, near the cluster. The partition's
 # long routes and clock trunks lie above them and stay as released.
