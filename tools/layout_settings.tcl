@@ -2,7 +2,14 @@
 # file after the design and constraints are loaded.
 
 # Repair spends area on a failing path, and closes the ends that can meet where others cannot.
-set_opt_config -area_per_period 20 -close_reachable 1
+# A stage that keeps every released cell (KEEP_PLACEMENT = 1, the way enable ECO) repairs only its
+# few hundred new cells, whose area is of no account: at 20 the repair of release 1.3's patch
+# stopped 33 ps short with RSZ-9933, further steps costing more area than the price allowed.
+set area_per_period 20
+if {[info exists ::env(KEEP_PLACEMENT)] && $::env(KEEP_PLACEMENT)} {
+  set area_per_period 100
+}
+set_opt_config -area_per_period $area_per_period -close_reachable 1
 
 # Cures of nets that switching neighbours may disturb are left out where a stage sets NOISE_REPAIR
 # to 0. No sign-off limit asks for them, and at the top they strung 7,459 small buffers along the
