@@ -63,12 +63,13 @@ $1: export ECO_EDITS = $(ECO_DIR)/edits.tcl
 $1: export ECO_HOLD_MARGIN = 10
 $1: export ECO_SETUP_MARGIN = 10
 $1: export ECO_REPAIR_ROUNDS = 2
+$1: export ECO_LEAF_REACH = 30
 # Every released cell stays where it is.
 $1: export KEEP_PLACEMENT = 1
-# Flat timing of the patched top at commit fb8759b put this input port path at +4.3 ps of hold in
-# bist at FF, below release 1.0's flat +4.7 ps: the router had moved the clock port's wires, so
-# its launch came 0.5 ps earlier. The path has 94 ps of setup slack at SS.
-$1: export ECO_HOLD_GUARD = u_ingress.key_bytes\[226\]$$$$_DFF_P_
+# Release 1.1 guarded u_ingress.key_bytes[226] here, after flat timing put its input port path at
+# +4.3 ps of hold. From release 1.3 the top's layout holds every key input to 12 ps more (flow/
+# top.mk, KEY_INPUT_HOLD_PS), and the guard's buffer then cost that path 21 ps of setup.
+$1: export ECO_HOLD_GUARD =
 endef
 $(eval $(call top_routing_settings,$(ECO_DIR)/1_patch.odb))
 $(eval $(call eco_settings,$(ECO_DIR)/1_patch.odb))

@@ -231,8 +231,47 @@ foreach inst $added {
     lappend new_registers $inst
   }
 }
+
+# Of the ungated leaves within ECO_LEAF_REACH um, a new register takes the one whose arrival at SS
+# lies nearest the mean of the released registers, not simply the nearest leaf. On release 1.3's
+# rebuilt top the nearest leaf to the register file's copy arrived 40 ps ahead of the mean, and the
+# reset term into it missed setup by 21 ps.
+proc clock_arrival {flop} {
+  get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"] arrival_max_rise
+}
+set arrivals {}
+foreach flop $chain_flops {
+  if {[on_ungated_leaf $flop]} {
+    lappend arrivals [clock_arrival $flop]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "ECO released register clock mean at SS %.1f ps, over %d ungated leaves' registers" \
+  $mean_arrival [llength $arrivals]]
+
+proc leaf_neighbour {inst} {
+  global chain_flops mean_arrival
+  set reach [expr {$::env(ECO_LEAF_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [centre $inst] x y
+  set best ""
+  set best_gap 1e18
+  foreach flop $chain_flops {
+    lassign [centre $flop] fx fy
+    if {abs($fx - $x) + abs($fy - $y) > $reach || ![on_ungated_leaf $flop]} continue
+    set gap [expr {abs([clock_arrival $flop] - $mean_arrival)}]
+    if {$gap < $best_gap} {
+      set best $flop
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    set best [nearest_flop $inst on_ungated_leaf]
+  }
+  return $best
+}
+
 foreach flop $new_registers {
-  set neighbour [nearest_flop $flop on_ungated_leaf]
+  set neighbour [leaf_neighbour $flop]
   if {$neighbour eq ""} {
     error "no ungated clock leaf for [$flop getName]"
   }
@@ -240,7 +279,8 @@ foreach flop $new_registers {
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
   touch [[$flop findITerm CLK] getNet]
   touch [[$flop findITerm SE] getNet]
-  puts "ECO [$flop getName] clocked beside [$neighbour getName]"
+  puts [format "ECO %s clocked beside %s, %.1f ps at SS" [$flop getName] [$neighbour getName] \
+    [clock_arrival $neighbour]]
 }
 
 # SCAN CHAINS
@@ -408,11 +448,32 @@ proc hold_release {hold} {
 set repair_options [expr {[info exists ::repair_timing_options] ? $::repair_timing_options : {}}]
 
 # The patch's cells come at the synthesized sizes, too weak for the wires that their places give
-# them, so they are sized and buffered on the placed estimate before the first route.
+# them, so they are sized, buffered and moved on the placed estimate before the first route. Cell
+# moves are allowed here, because a new cell placed at the mean of far-apart neighbours can need
+# one that no buffer makes up for (release 1.3's rebuilt top missed by 33 ps without). The repair
+# moves released cells too, whatever their status, so each is put back where it was before the
+# new cells are legalized around them.
+proc restore_released {} {
+  global block release_places
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $release_places $name]} continue
+    lassign [dict get $release_places $name] x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  return $restored
+}
+
 hold_release 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+puts "ECO [restore_released] released cells put back after the placed repair"
 legalize
 hold_release 0
 report_corners eco_1_placed

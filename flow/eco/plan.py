@@ -519,15 +519,57 @@ def main():
     joined = set()
     refused = []
 
+    # PLACES
+    # For a new register's cone, of the released nets of a signature and of equal preference, the
+    # one driven nearest the register's module is tried first, and the choice is kept for that
+    # module alone. Taken by name, the register file's copy of WAY_ENABLE took its reset term from
+    # an inverter 300 um down the spine, missed setup by 21 ps, and slowed the released reset
+    # paths there by its load. Changed released endpoints keep the order by name, since a choice
+    # made for one of them is shared by the others.
+    def place(cell):
+        return release.cells[cell]["x"], release.cells[cell]["y"]
+
+    module_places = collections.defaultdict(list)
+    for cell_name, cell in release.cells.items():
+        if cell["kind"] == "register" and "." in cell_name:
+            module_places[cell_name.rsplit(".", 1)[0]].append(place(cell_name))
+
+    def endpoint_place(kind, name):
+        cell = release_cell(kind, name)
+        if cell is not None:
+            return place(cell)
+        module = name.rsplit(".", 1)[0] if "." in name else ""
+        places = module_places.get(module)
+        if not places:
+            return None
+        return (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+
+    here = [None]
+
+    def candidates_of(signature):
+        nets = existing.get(signature, [])
+        if here[0] is None:
+            return nets[:CANDIDATES]
+        x, y = here[0]
+
+        def distance(net):
+            driver = release.drivers[net]
+            if driver[0] == "port":
+                return 0
+            dx, dy = place(driver[1])
+            return abs(dx - x) + abs(dy - y)
+        return sorted(nets, key=lambda net: (preference(net), distance(net), net))[:CANDIDATES]
+
     # A released net of the same signature is used only once it is proved equal. The first few
     # candidates are tried in turn.
     def release_net(net):
-        if net in carried:
-            return carried[net]
-        for candidate in existing.get(new.net(net), [])[:CANDIDATES]:
+        key = net if here[0] is None else (net, here[0])
+        if key in carried:
+            return carried[key]
+        for candidate in candidates_of(new.net(net)):
             if prover.equal(release, candidate, patched, net):
                 joined.add(candidate)
-                carried[net] = candidate
+                carried[key] = candidate
                 return candidate
             refused.append(candidate)
         if net in carried:
@@ -574,9 +616,11 @@ def main():
             sys.exit(f"plan: new register {name} is clocked through {clock}; only the clock port is handled")
         register_lines.append(f"eco_register {brace(name)} {scan_master} {register_output(name)}")
     for name, master in added_registers:
+        here[0] = endpoint_place("register", name)
         for pin, (direction, net) in sorted(patched.pins[name].items()):
             if direction == "in" and pin != "CLK":
                 register_lines.append(f"eco_connect {brace(name)} {pin} {brace(release_net(net))}")
+    here[0] = None
 
     # RECONNECTED ENDPOINTS
     reconnected = []
