@@ -60,6 +60,10 @@ $1: export SPARE_CHANNEL_MAX = 12
 $1: export SPARE_PIN_KEEPOUT = 3.0
 $1: export SPARE_CLOCK_DRIVER = u_clock.u_root_gate.g_x4.u_cell
 $1: export SPARE_CLOCK_PORT = clk
+# Set here, because a stage built as a prerequisite of the top or of the way enable ECO would
+# otherwise take their values (make passes a target's variables on to its prerequisites).
+$1: export KEEP_PLACEMENT = 0
+$1: export NOISE_REPAIR = 1
 endef
 $(eval $(call way_settings,$(WAY_DIR)/%))
 $(eval $(call way_settings,way_check))

@@ -49,6 +49,9 @@ $1: export PLACE_DENSITY = 0.40
 $1: export PORT_BUFFER = BUFx4_ASAP7_75t_R
 $1: export SUPPLY_VOLTAGE = 0.63
 $1: export PARTITION_POWER = 0.075
+$1: export KEY_INPUT_HOLD_PS = 12
+# The way enable ECO sets 1 for its own stages; a top stage that it builds must not take that.
+$1: export KEEP_PLACEMENT = 0
 $1: export STAGE_LOAD = $(TOP_SCRIPTS)/load.tcl
 $1: export SPARE_LEVEL = top
 $1: export SPARE_VT = R
@@ -226,6 +229,7 @@ $(TOP_ABSTRACT)/keymatch_$1.lib: export CORNER = $1
 $(TOP_ABSTRACT)/keymatch_$1.lib: export CORNERS = $1
 $(TOP_ABSTRACT)/keymatch_$1.lib: export STAGE_SPEF = $(TOP_DIR)/final.spef
 $(TOP_ABSTRACT)/keymatch_$1.lib: export SDC = $(TOP_ABSTRACT)/keymatch.views.sdc
+$(TOP_ABSTRACT)/keymatch_$1.lib: export KEY_INPUT_HOLD_PS = 0
 endef
 $(foreach corner,$(WAY_CORNERS),$(eval $(call top_view,$(corner))))
 $(TOP_ABSTRACT)/keymatch.lef: $(TOP_ABSTRACT)/keymatch_SS.lib

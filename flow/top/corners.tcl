@@ -45,6 +45,15 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # The key inputs' minimum delay is KEY_INPUT_HOLD_PS below the constraints' 0 in layout. Sign-off
+  # read their hold 6 ps under the flow's estimate, and flat timing, whose clock mean counts the
+  # partitions' registers too, 7 ps under that: release 1.3's first patched top signed off at
+  # +3.5 ps and timed flat at -3.9 ps on key_data into u_ingress.key_bytes. Their setup slack is
+  # near 200 ps. The timing views are written without it.
+  if {$::env(KEY_INPUT_HOLD_PS) > 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(KEY_INPUT_HOLD_PS)}] \
+      [get_ports {key_valid key_data* key_len* key_tag*}]
+  }
 }
 
 # PARTITIONS
