@@ -16,6 +16,20 @@ while {[gets $changes line] >= 0} {
 }
 close $changes
 
+# SPARE CLUSTERS
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
 # Labels are dropped unless the GUI runs, which is why both pictures are drawn inside gui::show. It
 # opens offscreen here and closes again when the block is done. A cell is smaller than a pixel of the
 # whole top, and each is marked by a red dot at its centre instead of its outline.
@@ -30,6 +44,19 @@ gui::show {
     add_label -position [list $x $y] -anchor center -color red -size 6 "\u25cf"
     lappend xs $x
     lappend ys $y
+  }
+
+  # A white square marks each spare cluster.
+  dict for {cluster members} $clusters {
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign [centre_um $member] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    add_label -position [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] -anchor center -color white -size 9 "\u25a0"
   }
 
   # WHOLE TOP
