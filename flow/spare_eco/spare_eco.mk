@@ -101,7 +101,8 @@ spare_trial: $(SPARE_TRIAL_DIR)/final.gds $(SPARE_TRIAL_DIR)/reports/changed_sla
 # The scratch configuration's checks on the patched layout, against the start copy.
 SPARE_TRIAL_CHECKS = frozen,routing,drc,lvs,equiv,timing
 
-spare_trial_signoff: $(SPARE_TRIAL_DIR)/final.def $(SPARE_TRIAL_DIR)/final.gds $(SPARE_TRIAL_DIR)/final.v
+spare_trial_signoff: $(SPARE_TRIAL_DIR)/final.def $(SPARE_TRIAL_DIR)/final.gds $(SPARE_TRIAL_DIR)/final.v \
+    $(SPARE_TRIAL_START)/final.def $(SPARE_TRIAL_START)/final.v
 	signoff run $(SPARE_ECO_SCRIPTS)/keymatch_way-spare_trial.toml --only $(SPARE_TRIAL_CHECKS) \
 	  -j $(SPARE_TRIAL_THREADS) --out $(SPARE_TRIAL_DIR)/signoff
 .PHONY: spare_trial spare_trial_signoff
