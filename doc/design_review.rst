@@ -419,3 +419,72 @@ on release 1.1. P2, P4 and P5 belong to the release 1.2 change itself and are co
      - each seen to fail its own check again on release 1.2's final netlist (648 macro clock edges
        in shift, and 266 untimed data pins of segment bank (0, 0)), and release 1.2's faults check
        (``runs/release_1_2.rst``)
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 adds clusters of spare cells to the base layers of the partition and of the top, so
+that a change of function can later be made in metal alone (``plan.rst``, Spare cells). The plan
+was read against the requirements, the architecture, release 1.2's flow scripts and records, and
+sign-off's help. Five findings changed it before any script was written. Each is covered by the
+runs of release 1.3 (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stitching drives only SI, and the scan stage joins SE to ``scan_en`` only for the flops
+       that it swaps. A spare flop created with SE tied low loads D = 0 in shift, so nothing ahead
+       of it reaches its chain's output, and the shift simulation fails on every chain that holds
+       one. The way enable patch takes the SE net of the nearest flop for each new register, so it
+       could also join a new register to a spare's tie.
+     - blocking
+     - Only D is tied. SE is on ``scan_en`` from creation, SI comes from the stitching, and the
+       patch never takes a spare flop as a clock or chain neighbour.
+     - the scan shift simulations of the partition, the top and the patched top with the spare
+       flops in the chains (``make scan_shift_way scan_shift_top eco_own_checks``), and the patch
+       log's neighbours
+   * - S2
+     - OpenROAD refuses to connect a pin of a dont_touch instance, and a dont_touch flop stops the
+       tree builder. The stitching, the tree stage and the patch all connect flop pins.
+     - blocking
+     - Gates, ties and tie nets are dont_touch and fixed, flops only fixed. After every stage from
+       their creation on, a check compares each spare's master, place, orientation and tie wiring
+       with the creation record and stops the flow on a difference.
+     - both levels and the patched top to GDS with the check passing after every stage, the final
+       DEFs' check (``make spare_checks``), and the partition's release fault ``spare_moved``, which
+       moves one spare gate and sees the check fail
+   * - S3
+     - Before global placement every standard cell is unplaced, and only a few top units have
+       regions, so the units give no places to put clusters beside.
+     - serious
+     - The clusters are made by a stage of their own after global placement and before the
+       stitching, beside each unit's placed cells, and the detailed placement legalizes the logic
+       around them.
+     - the layout pictures with the clusters marked and the distance figure of each level
+       (``make spare_distance_way spare_distance_top spare_distance_eco``)
+   * - S4
+     - Each segment stage's two banks face each other across a 10 um channel, so every channel row
+       is beside a pin edge, and the channels hold the bank input registers and the compare logic
+       of the 25 ps SRAM paths. With clusters only below the macros, a cell at a channel's outer
+       end is about 84 um from the nearest one.
+     - serious
+     - Two clusters in each channel, at a quarter and three quarters of its height, kept 3 um off
+       both pin edges, where the hold buffers go, and the hold buffers counted.
+     - the partition's distance figure, ``make sram_slack``, hold at FF in sign-off's ``slack``
+       check, and the count of hold buffers in the channels' pin columns (``runs/release_1_3.rst``)
+   * - S5
+     - The router also moves neighbouring wires and clock trunks, and ``keep = ["base_layers"]``
+       compares only cells, places and fill. A free reroute would pass whatever the router did,
+       and a spare that needs a neighbour moved would never show as unreachable.
+     - serious
+     - Every untouched net is held as special wiring, only the changed nets are routed and
+       spliced into the patched DEF, ``[frozen] layers`` names the layers that must not change,
+       and the record gives ``nets_rerouted``, the layers changed and the changed nets' slack.
+     - the trial's scratch sign-off run (``make spare_trial_signoff``, ``runs/release_1_3.rst``)

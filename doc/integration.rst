@@ -200,3 +200,81 @@ What the chip must do
   ``scan_in`` bits to a fixed level. In test, connect the scan ports to the chip's test access and
   follow ``test.rst`` for the shift and capture settings. BIST needs no pin of its own. It starts
   by a configuration packet and reports on ``bist_done`` and ``bist_fail``.
+
+Metal-only changes
+------------------
+
+Release 1.3 carries spare cells in the base layers of both levels (``plan.rst``, Spare cells): 19
+clusters in each partition and 32 at the top, 17 cells each. A change of function found after the
+base layers are made is wired through them in metal and vias alone. The table gives what such a
+change may touch.
+
+==========================================  ==================================================
+Item                                        In a metal-only change
+==========================================  ==================================================
+Wiring of the changed nets                  routed again, on the change's own layers
+Pins of the spares used                     taken off the tie net and wired, dont_touch cleared
+Tie net of the cluster used                 loses those pins and is routed again
+Cells, masters, places and orientations     never change, fill, decaps and taps included
+Nets that the change does not touch         keep their released wiring exactly
+Layers above the change                     no shape added, moved or removed
+==========================================  ==================================================
+
+We keep a change to M1 to M3 with V1 and V2, near its cluster, so that the long routes and the
+clock trunks on M4 and above stay as released and V3 to M6 need no new mask. The hand-off table
+of each level (``keymatch_way_spares.csv``, ``keymatch_spares.csv``) gives every spare's cluster,
+cell, instance, place and tie net, and whether it is still free.
+
+The method is in ``flow/spare_eco``. A change is written as a list of edits, one a line::
+
+   release spare_way_12_inv_0
+   disconnect hold2247 A
+   disconnect spare_way_12_inv_0 A
+   connect spare_way_12_inv_0 A net2178
+   create spare_way_12_inv_0_y
+   connect spare_way_12_inv_0 Y spare_way_12_inv_0_y
+
+``release`` takes only a spare and clears its dont_touch before its pins are touched. The list is
+named in ``SPARE_TRIAL_EDITS``, and ``make spare_trial`` then works on a copy of the routed
+partition (``SPARE_TRIAL_SOURCE`` names another release folder):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What it does
+   * - ``1_edit.tcl``
+     - applies the edits to the routed database, and stops if the spare check finds any difference
+       other than the released spares' flag and pins
+   * - ``2_route.tcl``
+     - in a session read from the DEF, turns every other net into a special net with its own
+       shapes, routes only the changed nets on M2 and M3, and stops if a held shape moved
+   * - ``splice.py``
+     - puts the routed nets into the edited DEF, after checking that every other net is as
+       released
+   * - ``gds.py``, ``vias.py``
+     - streams the GDS again and compares each layer's shape count with the released GDS
+   * - ``3_timing.tcl``
+     - extracts the patched layout and times every pin on a changed net
+
+Note that the router moves routed neighbours and clock trunks to make way whatever their wire type
+or dont_touch flag, which is why every untouched net is held as special wiring. Holding nets this
+way in a session read from a routed database has crashed it, so the session reads the DEF. A DEF
+streamed from another folder can lose its vias with only a warning, which ``vias.py`` would show
+as thousands of shapes missing on a via layer.
+
+``make spare_trial_signoff`` runs sign-off's ``frozen``, ``routing``, ``drc``, ``lvs``, ``equiv``
+and timing checks with ``flow/spare_eco/keymatch_way-spare_trial.toml``. Its ``[frozen]`` section
+is what says that the change is metal-only::
+
+   [frozen]
+   start = "build/spare_trial/start/final.def"
+   keep = ["base_layers"]
+   layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+
+``base_layers`` fails on any cell added, removed, moved or resized, fill included, and each entry
+of ``layers`` fails on any wire, via or fill shape changed on that layer. ``nets_rerouted`` counts
+the changed nets. ``equiv`` proves the patched netlist equal to the released one, scan included.
+Sign-off's DRC checks a fifth of the windows in a run, so a change's own area must be seen to lie
+in a checked window, with further ``--seed`` draws where it does not.

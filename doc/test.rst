@@ -87,20 +87,22 @@ first global placement. Chains stay within one level.
 ==============  ==================================  ==========================================
 Level           Ports                               Chains
 ==============  ==================================  ==========================================
-way ``w``       ``scan_in[6w + i]``,                six chains, two of 584 flops and four of
-                ``scan_out[6w + i]``, ``i`` 0..5    583
-top             ``scan_in[48 + i]``,                six chains, two of 742 flops (``i`` = 2
-                ``scan_out[48 + i]``, ``i`` 0..5    and 4) and four of 734
+way ``w``       ``scan_in[6w + i]``,                six chains, two of 590 flops and four of
+                ``scan_out[6w + i]``, ``i`` 0..5    589, 38 spare flops among them
+top             ``scan_in[48 + i]``,                six chains of 753, 752, 745, 745, 745 and
+                ``scan_out[48 + i]``, ``i`` 0..5    744 flops (``i`` = 3, 4, 0, 1, 2, 5), 64
+                                                    spare flops among them
 ==============  ==================================  ==========================================
 
-The figures are those of release 1.1 (commit 8eb4bd1), from the patched top. Release 1.1 adds the
-16 flops of the two ``WAY_ENABLE`` copies, eight to each of top chains 2 and 4. Release 1.0
-(commit 6003ec3) had six top chains of 734 flops and the same partition chains. A length of 742 is
-even, so chains 2 and 4 still do not invert. Each partition's chains are wired straight to top
-scan ports, through buffers and inverters that cancel, so all 54 chains shift in parallel and the
-longest sets the shift length, 742 cycles (734 at release 1.0). The reset synchronizer's two flops
-and the ``key_ready`` and ``res_valid`` registers have an asynchronous clear and no scan twin, so
-they stay off the chains.
+The figures are those of release 1.3, from the patched top. Its spare cells (``plan.rst``, Spare
+cells) put two scan flops in each cluster, which the stitching takes like any register: 38 in each
+partition and 64 at the top. The 16 flops of the two ``WAY_ENABLE`` copies join top chains 3 and
+4, eight each. Release 1.2 had partition chains of 584 and 583 flops and top chains of 742 and 734.
+Chains of odd length invert, and the chain report says which. Each partition's chains are wired
+straight to top scan ports, through buffers and inverters that cancel, so all 54 chains shift in
+parallel and the longest sets the shift length, 753 cycles (742 at release 1.2). The reset
+synchronizer's two flops and the ``key_ready`` and ``res_valid`` registers have an asynchronous
+clear and no scan twin, so they stay off the chains.
 
 =========================  ===================  ===================  ==============================
 Pin, gate or edge          Shift                Capture              Functional and BIST
@@ -136,7 +138,7 @@ A test runs as follows:
 
 1. Hold ``rst_n`` low for at least 4 edges of ``clk``, then high for the rest of the test.
 2. Set ``test_mode`` high and keep it high.
-3. Set ``scan_en`` high and shift 742 cycles. The shorter chains take their first bits as filler.
+3. Set ``scan_en`` high and shift 753 cycles. The shorter chains take their first bits as filler.
 4. Set ``scan_en`` low, apply the pattern's inputs, strobe the outputs and give the capture
    pulses.
 5. Set ``scan_en`` high and shift the captured state out while the next pattern shifts in.
@@ -168,6 +170,8 @@ Column                 Content
 ``partition_chain``    top's file only: the partition's own chain (its scan port bit)
 ``inverted_in``        1 if the flop stores the complement of the bit applied at ``scan_in``
 ``inverted_out``       1 if ``scan_out`` shows the complement of the flop's stored bit
+``spare``              1 for a spare flop (``spare_*``), which holds 0 in function
+``spare_flops``        spare flops on the chain
 =====================  ========================================================================
 
 The writer fails on any line of a chain report that it cannot read, on a flop that the netlist
