@@ -259,8 +259,9 @@ partition (``SPARE_TRIAL_SOURCE`` names another release folder):
      - extracts the patched layout and times every pin on a changed net
 
 Note that the router moves routed neighbours and clock trunks to make way whatever their wire type
-or dont_touch flag, which is why every untouched net is held as special wiring. Holding nets this
-way in a session read from a routed database has crashed it, so the session reads the DEF. A DEF
+or dont_touch flag, which is why every untouched net is held as special wiring. The session reads the
+DEF, because holding nets this way in a session read from a routed database is known to crash
+(``signoff help closing``, ECOs); this was not tried here. A DEF
 streamed from another folder can lose its vias with only a warning, which ``vias.py`` would show
 as thousands of shapes missing on a via layer.
 

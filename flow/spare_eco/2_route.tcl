@@ -1,6 +1,6 @@
 # LIBRARIES
 # The session reads the edited DEF. Holding nets this way in a session read from a routed database
-# has crashed it.
+# is known to crash (signoff help closing, ECOs).
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L} {
