@@ -349,6 +349,66 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - --
      - `release_1_2.rst`_
+   * - 28
+     - dd5926d
+     - keymatch_way
+     - release 1.3 partition: 19 spare clusters, macro inputs held to 14 ps of hold uncertainty in layout; sign-off PASS at 47.37 mW, spare distance 27.4 um, macro input hold 14.5 ps (two earlier builds in the record)
+     - +16.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 63.5
+     - 17,998
+     - `release_1_3.rst`_
+   * - 29
+     - dd5926d
+     - keymatch and patched top
+     - release 1.3 tops: 32 spare clusters, key inputs held 12 ps more in layout, way enable patch with near reset taps and leaves at the mean arrival; the patch went from -100.9 ps to +9.4 ps over seven builds
+     - +6.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 76.0
+     - 37,994
+     - `release_1_3.rst`_
+   * - 30
+     - dd5926d
+     - partition copy
+     - metal-only change trial: an inverter pair of spare cluster 12 wired into a data net, 4 nets routed on M2 and M3 with every other net held; frozen (base layers, V3 to M6), routing, drc, lvs, equiv and timing passed, 0 cells changed, 4 nets rerouted
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `release_1_3.rst`_
+   * - 31
+     - dd5926d
+     - keymatch_way
+     - DRC draws on release 1.3's partition, seeds 1 to 40 with the whole run: 223 of 252 windows (88%), no marker outside the stock rules
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `release_1_3.rst`_
+   * - 32
+     - dd5926d
+     - all three
+     - release 1.3: ``make -k -j 2 release`` on a fresh clone beside the checkout, lock compared; SIGNOFF PASS under the release bars at the partition and the patched top, and at the top after its sign-off, killed for memory, ran again by hand in the clone; own checks, flat timing, equivalence, BIST and hand-off pass
+     - +6.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - --
+     - --
+     - `release_1_3.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -362,3 +422,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _mutant_draws.rst: mutant_draws.rst
 .. _bench_contract.rst: bench_contract.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _release_1_3.rst: release_1_3.rst

@@ -52,15 +52,15 @@ keymatch_way,bench_load_end_ns,4151.68
 keymatch_way,bench_load_start_ns,951.68
 keymatch_way,bench_slots_per_update,0.821
 keymatch_way,bench_throughput_pct,100
-keymatch_way,cell_area_um2,2285.79
+keymatch_way,cell_area_um2,2315.39
 keymatch_way,core_area_um2,22614.7
 keymatch_way,die_area_um2,23275.8
 keymatch_way,excepted_endpoints,0
 keymatch_way,exceptions,4
-keymatch_way,hold_slack_ns,0.007352
+keymatch_way,hold_slack_ns,0.00766
 keymatch_way,period_ns,0.64
-keymatch_way,power_mw,47.2163
-keymatch_way,setup_slack_ns,0.008438
+keymatch_way,power_mw,47.3729
+keymatch_way,setup_slack_ns,0.016852
 keymatch_way,synth_cells,9680
-keymatch_way,timed_endpoints,23594
-keymatch_way,wire_length_um,117713
+keymatch_way,timed_endpoints,23708
+keymatch_way,wire_length_um,117996
