@@ -248,12 +248,14 @@ closed or listed, and names the run or test that covers it.
        (251,159 um2).
      - sign-off check ``goals`` in the whole runs of both levels (runs/top_signoff.rst)
    * - C2
-     - Updates confined to one way under full lookup load take 1.82 slots each against the one
+     - Updates confined to one way under full lookup load take two slots each against the one
        slot per update that the requirements allow, and V2 listed this as a limit, not a miss.
      - serious
      - No fix in this release (see V2). It stands as the project's own pending row
        ``same_way_updates`` and as a missed target in the README.
-     - bench run ``same_way`` (``FIGURE slots_per_update``, refusals per accepted update: 0.821)
+     - bench run ``same_way`` (``FIGURE slots_per_update``: 0.821 refusals per accepted update,
+       1.82 slots each, in bursts with idle cycles between them); doc/interface.rst, Updates and
+       their ordering, gives the two slots of a stream with lookups alone between its updates
    * - C3
      - Four partition mutants (9, 27, 98, 100) changed only macro activity and survived, and a
        monitor bound into the macro models was refused as reaching inside the design.

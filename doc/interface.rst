@@ -66,7 +66,8 @@ Lookups
 A lookup with length ``L`` (``key_len`` = ``L``, 1 to 127) searches every way for the key
 formed by bytes 0 to ``L - 1`` of ``key_data``. Bytes at and past ``L`` are ignored (they are
 replaced by zero before the hash and every compare). An entry matches when it is valid, its
-stored length equals ``L`` and its stored key bytes equal the lookup's.
+stored length equals ``L``, its stored fingerprint equals the lookup's and its stored key bytes
+equal the lookup's.
 
 ======================  ===========================================================================
 Result field            Lookup result
@@ -198,7 +199,7 @@ Addr     Name            Access  Reset      Content
                                             every counter (reads 0); other bits read 0
 0x01     STATUS          ro      --         bit 0: ready (``key_ready``); bit 1: BIST running;
                                             bit 2: BIST done; bit 3: BIST failed;
-                                            bits 7..4: ``WAYS``
+                                            bits 7..4: ``WAYS``; other bits read 0
 0x02     LOOKUPS         ro      0          lookups answered
 0x03     HITS            ro      0          lookups answered as hits
 0x04     UPDATES         ro      0          inserts, deletes and metadata writes accepted
@@ -209,7 +210,8 @@ Addr     Name            Access  Reset      Content
                                             bits 31..``WAYS`` read 0 and ignore writes
 0x08     BIST_FAIL0      ro      0          fail bits 31..0
 0x09     BIST_FAIL1      ro      0          fail bits 63..32
-0x0A     BIST_FAIL2      ro      0          fail bits 71..64 in bits 7..0
+0x0A     BIST_FAIL2      ro      0          fail bits 71..64 in bits 7..0; other bits
+                                            read 0
 =======  ==============  ======  =========  ===================================================
 
 The counters wrap at 2^32 and count only while CONTROL bit 0 is set. They count results as they
@@ -240,9 +242,9 @@ in or out of service.
   order, after BAD_OPCODE and before BAD_LENGTH, so such an insert with a bad length is refused
   as BAD_WAY.
 * Deletes, metadata writes and read entries for a way out of service are served as before, so
-  that software can empty or inspect the way before it returns to service. None of them can make
-  a key findable, so a way that is emptied while out of service gives no stale hit when its bit
-  is set again.
+  that software can empty or inspect the way before it returns to service. A way out of service
+  gives no hit whatever they write. When its bit is set again, it finds exactly the entries that
+  its valid bits then hold, so a way emptied while out of service gives no stale hit.
 * A command for a way at or above ``WAYS`` stays BAD_WAY, read entry included, whatever the
   register's upper bits.
 * A refused insert is a free slot for every way in the pending rule (see Updates and their
@@ -312,15 +314,16 @@ BIST
 A BIST start command runs March C- with a solid and a checkerboard background on all
 ``WAYS * 9`` macros at once, then writes zero to every metadata word. ``bist_done`` falls on the
 edge that accepts the command and rises when every way has finished. A BIST run takes at least
-5,376 cycles (two backgrounds of 2,560 and the clear of 256) and under 5,500 cycles from the
-command at the key port to the rise of ``bist_done``, against the specification's limit of
-10,000.
+5,376 cycles (two backgrounds of 2,560 and the clear of 256) and under 5,500 cycles, counted in
+clock edges from the edge that accepts the start to the edge on which ``bist_done`` rises, against
+the specification's limit of 10,000.
 
 A beat is in the BIST window when it is accepted after the edge that accepts the BIST start and
 no later than the edge on which ``bist_done`` rises. In the window:
 
 * lookups are answered as misses;
-* inserts, deletes, metadata writes, read entries and further BIST starts are refused as BUSY;
+* inserts, deletes, metadata writes, read entries and further BIST starts are refused as BUSY,
+  after the checks that the status table places ahead of BUSY;
 * register reads and writes and no-operations are served.
 
 The beat accepted on the edge after the one on which ``bist_done`` rises, and every later one,

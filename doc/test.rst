@@ -19,7 +19,8 @@ Algorithm           March C-: up or down (w0), up (r0, w1), up (r1, w0), down (r
                     down (r1, w0), up or down (r0)
 Backgrounds         solid, then checkerboard, on all nine macros of every way at once
 End                 every fingerprint word is written to zero, so the table is empty
-Duration            at least 5,376 and under 5,500 cycles from the command to ``bist_done``
+Duration            at least 5,376 and under 5,500 cycles, counted in clock edges from the edge
+                    that accepts the start to the edge on which ``bist_done`` rises
 Status pins         ``bist_done`` (the last run has finished), ``bist_fail`` (some macro failed)
 Fail bits           registers 0x08 to 0x0A, read by packet (opcode 6); bit ``9w + m``
 ==================  ==========================================================================

@@ -62,7 +62,7 @@ release 1.2's from runs/release_1_2.rst.
 | Uncertainty | 20 ps setup, 8 ps hold | in every SDC | in every SDC | sign-off `sdc` |
 | Key input / result output delay | 290 / 255 ps | constrained and met | constrained and met | sign-off `sdc`, `slack` |
 | Latency, key-in to result-out | at most 16 cycles | 15 | 15 | bench, `FIGURE latency_cycles` |
-| Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, 1.82 slots each | the same (pending row `same_way_updates`) | bench `workload`, `same_way` |
+| Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, two slots each | the same (pending row `same_way_updates`) | bench `workload`, `same_way` |
 | Power at the workload (goal) | partition at most 50.0 mW, tops at most 445 mW | 47.22 mW; patched top 420.3 mW; top 420.2 mW | 47.37 mW; patched top 422.4 mW; top 422.1 mW | sign-off `power`, `goals` (estimate: typical-only macro view and flat macro allowance) |
 | SLVT share | at most 32% of cells | 0.0% | 0.0% (spares counted) | `make slvt_share` |
 | Idle standard-cell power | at most 15% of full load | 2.9% | 3.3% (spares included) | `make eco_own_checks` (estimate: way 0's activity for all eight) |
@@ -86,8 +86,11 @@ release 1.2's from runs/release_1_2.rst.
 
 ## Open items and limits
 
-- Missed: updates confined to one way under full lookup load take 1.82 slots each (the
-  `same_way` run's 0.821 refusals per accepted update) against one. Each insert or delete needs a
+- Missed: updates confined to one way under full lookup load take two slots each against one,
+  as doc/interface.rst (Updates and their ordering) gives: from the third on, every such update is
+  refused once. The `same_way` run's bursts of 16 and 12 updates, whose idle cycles empty the
+  pending entries, take 1.82 slots each (0.821 refusals per accepted update, its
+  `FIGURE slots_per_update`). Each insert or delete needs a
   read and a write of the single-port 256x64 fingerprint bank, which has no write mask and which
   every lookup in every way reads. Pending entries with a bypass, write-back in a refused update's
   own slot, and the interface's rule for ways taken in turn were tried; with the ways in turn the
