@@ -91,29 +91,31 @@ module keymatch
   logic         in_squash;
   logic [511:0] in_key;
   logic [6:0]   in_len;
+  logic         in_len_high;
   logic [15:0]  in_tag;
 
   keymatch_ingress #(
     .WAYS (WAYS)
   ) u_ingress (
-    .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
-    .test_mode    (test_mode),
-    .key_valid    (key_valid),
-    .key_data     (key_data),
-    .key_len      (key_len),
-    .key_tag      (key_tag),
-    .key_ready    (key_ready),
-    .way_ready    (ready_return),
-    .bist_running (bist_running),
-    .bist_request (bist_request),
-    .bist_accept  (bist_accept),
-    .beat_valid   (in_valid),
-    .beat_command (in_command),
-    .beat_squash  (in_squash),
-    .beat_key     (in_key),
-    .beat_len     (in_len),
-    .beat_tag     (in_tag)
+    .clk           (clk),
+    .rst_sync_n    (rst_sync_n),
+    .test_mode     (test_mode),
+    .key_valid     (key_valid),
+    .key_data      (key_data),
+    .key_len       (key_len),
+    .key_tag       (key_tag),
+    .key_ready     (key_ready),
+    .way_ready     (ready_return),
+    .bist_running  (bist_running),
+    .bist_request  (bist_request),
+    .bist_accept   (bist_accept),
+    .beat_valid    (in_valid),
+    .beat_command  (in_command),
+    .beat_squash   (in_squash),
+    .beat_key      (in_key),
+    .beat_len      (in_len),
+    .beat_len_high (in_len_high),
+    .beat_tag      (in_tag)
   );
 
   // HASH AND COMMAND DECODE
@@ -139,7 +141,7 @@ module keymatch
     .test_mode   (test_mode),
     .in_valid    (in_valid),
     .in_key      (in_key),
-    .in_len      (in_len),
+    .in_len      ({in_len_high, in_len}),
     .sum_valid   (decode_valid),
     .bucket      (hash_bucket),
     .fingerprint (hash_fingerprint)

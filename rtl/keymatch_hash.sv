@@ -5,7 +5,7 @@ module keymatch_hash (
 
   input  logic         in_valid,
   input  logic [511:0] in_key,
-  input  logic [6:0]   in_len,
+  input  logic [7:0]   in_len,
 
   input  logic         sum_valid,
   output logic [7:0]   bucket,
@@ -51,7 +51,7 @@ module keymatch_hash (
   logic                    sum_clk;
   logic                    result_clk;
 
-  assign message = {1'b0, in_len, in_key};
+  assign message = {in_len, in_key};
 
   // PARTIAL SUMS
   // Only CRC bits 7..0 and 31..16 are used, so bits 15..8 are not built.

@@ -22,6 +22,7 @@ module keymatch_ingress #(
   output logic            beat_squash,    // beat taken inside the BIST window
   output logic [511:0]    beat_key,
   output logic [6:0]      beat_len,
+  output logic            beat_len_high,  // bit 7 of a command's argument, for the hash
   output logic [15:0]     beat_tag
 );
 
@@ -37,6 +38,7 @@ module keymatch_ingress #(
   logic [7:0]  tag_above;
   logic [7:0]  tag_within;
   logic [6:0]  tag_low;
+  logic        tag_high;
   logic        ready_capture;
   logic        key_clk;
 
@@ -49,11 +51,16 @@ module keymatch_ingress #(
   // LENGTH COMPARE
   // Only the length compare of each group of eight bytes is taken ahead of the
   // key-in register. The byte enables are completed and applied behind it, so
-  // the late key ports see a few gates and no 512-bit fanout.
+  // the late key ports see a few gates and no 512-bit fanout. A command's
+  // argument is eight bits wide: with bit 7 set it lies past every group.
+  // Bit 7 of the hash's length byte is also taken here, so that the hash's
+  // input stage gains no term behind the register.
+  assign tag_high = command & key_tag[7];
+
   for (genvar g = 0; g < 8; g++) begin : group
     assign len_above[g] = key_len[6:3] > 4'(g);
     assign len_within[g] = key_len[6:3] == 4'(g);
-    assign tag_above[g] = key_tag[6:3] > 4'(g);
+    assign tag_above[g] = key_tag[7] | (key_tag[6:3] > 4'(g));
     assign tag_within[g] = key_tag[6:3] == 4'(g);
   end
 
@@ -116,6 +123,7 @@ module keymatch_ingress #(
     key_bytes <= key_data;
     beat_key_len <= key_len;
     beat_tag <= key_tag;
+    beat_len_high <= tag_high;
     beat_len_above <= len_above;
     beat_len_within <= len_within;
     beat_len_low <= len_low;
