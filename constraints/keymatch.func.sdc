@@ -37,7 +37,8 @@ set_output_delay {*}$outside -max 255 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # TEST CONTROLS
-# Case analysis holds these in every mode. Layout leaves them free, and times them by this budget.
+# Case analysis holds these in every mode. Layout frees them and times their paths from this
+# budget with 15 periods (9.6 ns) for setup and at the launching edge for hold (doc/test.rst, Scan).
 set_input_delay {*}$outside -max 290 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 

@@ -23,7 +23,8 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # TEST CONTROLS
-# Case analysis holds these in every mode. Layout leaves them free, and times them by this budget.
+# Case analysis holds these at 1 in this mode, so this budget times nothing. Layout times them from
+# the bist mode's budget (doc/test.rst, Scan).
 set_input_delay {*}$outside -max 2000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 

@@ -162,8 +162,9 @@ of hold uncertainty in each. The key inputs may thus arrive up to 290 ps after t
 edge, and the results leave with 255 ps of the period left outside, as the specification gives.
 The minimum delays are 0 ps, so hold is checked against a boundary with no delay outside.
 ``rst_n`` has no clocked budget, only a bound of 640 ps on its wire from the port and no hold
-check. Case analysis holds ``scan_en`` and ``test_mode`` in every mode, and their delays apply in
-layout only.
+check. Case analysis holds ``scan_en`` and ``test_mode`` in every mode, so sign-off times no path
+from them. Layout frees them and times their paths from these delays with 15 functional periods
+(9.6 ns) for setup and at the launching edge for hold, as doc/test.rst (Scan) gives.
 
 The port budgets and the insertion delays involve no macro arc, though the macros' clock pins load
 the tree by their typical view at every corner. The slack figures below include paths into and

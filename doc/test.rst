@@ -144,11 +144,13 @@ A test runs as follows:
    pulses.
 5. Set ``scan_en`` high and shift the captured state out while the next pattern shifts in.
 
-``scan_en`` and ``test_mode`` are held constant in every signed-off mode. Layout times their own
-paths with 15 functional periods (9.6 ns), so they must change while ``clk`` is low and at least
-10 ns ahead of the next rising edge. Capture has no signed-off mode of its own: its data paths are
-those that func and bist mode time at 640 ps, but with every clock gate open. We therefore state
-capture at the shift period only.
+``scan_en`` and ``test_mode`` are held constant in every signed-off mode. Layout, at the partition
+and at the top, times their paths from the port with 15 functional periods (9.6 ns) for setup, from
+the input delay of the bist mode (290 ps at the top, 384 ps at a partition), and checks their hold
+at the launching edge from 0 ps, into the partitions' pins and registers included. So they must
+change while ``clk`` is low and at least 10 ns ahead of the rising edge that takes them. Capture
+has no signed-off mode of its own: its data paths are those that func and bist mode time at 640 ps,
+but with every clock gate open. We therefore state capture at the shift period only.
 
 ``make handoff`` writes each level's chains as data to ``keymatch_way_scan_chains.csv`` and
 ``keymatch_scan_chains.csv`` in ``build/handoff``. Each has a header line and one line per flop, in

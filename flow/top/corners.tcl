@@ -39,12 +39,13 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival once the tree is built, so each stage reads the
-# constraints after its parasitics. Scan shift and test mode stay free as in placement, and out of
-# setup repair.
+# constraints after its parasitics. Scan shift and test mode stay free as in placement, with 15
+# functional periods for their paths (flow/top/load.tcl).
 proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports {scan_en test_mode}]
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 15 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 14 -from [get_ports {scan_en test_mode}]
   # The key inputs' minimum delay is KEY_INPUT_HOLD_PS below the constraints' 0 in layout. Sign-off
   # read their hold 6 ps under the flow's estimate, and flat timing, whose clock mean counts the
   # partitions' registers too, 7 ps under that: release 1.3's first patched top signed off at

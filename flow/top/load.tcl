@@ -27,10 +27,12 @@ if {[file extension $::env(STAGE_INPUT)] eq ".v"} {
 read_sdc $::env(SDC)
 # Scan shift and test mode stay free in layout, so that shift paths get hold
 # repair and scan_en gets a buffer tree. Sign-off holds them in each mode.
-# Their own paths matter only in shift at 10 ns, and a partition's view asks
-# over a nanosecond for them, so they are left out of setup repair here.
+# They change at least 10 ns ahead of the edge that takes them (doc/test.rst),
+# so their paths, into the partitions' pins included, get 15 functional
+# periods for setup and are held at the launching edge, as in the partition.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 15 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 14 -from [get_ports {scan_en test_mode}]
 
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* ICG* DHL* DLL*}
