@@ -240,11 +240,12 @@ top_abstract: $(TOP_ABSTRACT)/keymatch.lef $(foreach corner,$(WAY_CORNERS),$(TOP
 # FLAT TIMING
 # Both levels from the netlists and parasitics of their whole sign-off runs (layout/final.v and
 # parasitics/CORNER.spef under each run's folder), in a session for each mode and corner, so that
-# flat timing reads the same extraction as sign-off. Without those runs the check fails.
+# flat timing reads the same extraction as sign-off. Without those runs the check fails. The mode
+# controls times the paths from scan_en and test_mode as layout does (scripts/flat_timing.tcl).
 # FLAT_PERIOD sets a shorter clock, to see the check fail. The stand-alone timer runs it, since the
 # router's timer finds no partition instance for read_spef -path.
 FLAT_DIR = $(TOP_DIR)/flat
-FLAT_MODES ?= func bist shift
+FLAT_MODES ?= func bist shift controls
 FLAT_CORNERS ?= SS FF
 FLAT_TOP_RUN = $(BUILD)/signoff/keymatch
 FLAT_WAY_RUN = $(BUILD)/signoff/keymatch_way

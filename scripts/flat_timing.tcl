@@ -28,9 +28,20 @@ foreach partition $partitions {
 
 # CONSTRAINTS
 # The top's constraints of the mode, then what the partition's own constraints set inside it:
-# the derate of the typical-only SRAM views, and in func the BIST engines held idle.
+# the derate of the typical-only SRAM views, and in func the BIST engines held idle. The mode
+# controls times the paths from scan_en and test_mode as layout does at both levels: from the
+# bist mode's budget, freed of case analysis, with 15 periods for setup and hold at the
+# launching edge (doc/test.rst, Scan).
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN).$mode.sdc
+set controls [get_ports {scan_en test_mode}]
+if {$mode eq "controls"} {
+  read_sdc constraints/$::env(DESIGN).bist.sdc
+  unset_case_analysis $controls
+  set_multicycle_path -setup 15 -from $controls
+  set_multicycle_path -hold 14 -from $controls
+} else {
+  read_sdc constraints/$::env(DESIGN).$mode.sdc
+}
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 if {$mode eq "func"} {
@@ -43,6 +54,44 @@ if {$mode eq "func"} {
 if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
   create_clock -name clk -period $::env(FLAT_PERIOD) [get_ports clk]
   set_propagated_clock [get_clocks clk]
+}
+
+# TEST CONTROLS
+# Every endpoint that each control reaches, the partitions' registers and clock gates included,
+# with its worst path. A control that reaches no endpoint fails, as does any negative slack.
+if {$mode eq "controls"} {
+  set stem $::env(REPORTS)/flat_${mode}_$corner
+  set file [open $stem.txt w]
+  set failed 0
+  foreach port {scan_en test_mode} {
+    foreach {side kind} {max setup min hold} {
+      set ends [find_timing_paths -from [get_ports $port] -path_delay $side \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        puts $file "$mode $corner $port $kind no endpoint"
+        set failed 1
+        continue
+      }
+      set worst {}
+      set inside 0
+      foreach end $ends {
+        if {[string first .u_part/ [get_full_name [$end pin]]] >= 0} { incr inside }
+        if {$worst eq {} || [$end slack] < [$worst slack]} { set worst $end }
+      }
+      puts $file [format "%s %s %s %s wns_ps %.1f endpoints %d in_partitions %d worst_at %s" $mode \
+        $corner $port $kind [expr {[$worst slack] * 1e12}] [llength $ends] $inside [get_full_name [$worst pin]]]
+      if {[$worst slack] < 0} { set failed 1 }
+    }
+  }
+  close $file
+  report_checks -from $controls -path_delay max -group_path_count 5 -digits 1 > $stem.setup.rpt
+  report_checks -from $controls -path_delay min -group_path_count 5 -digits 1 > $stem.hold.rpt
+  puts [exec cat $stem.txt]
+  if {$failed} {
+    puts "FLAT TIMING FAILS in $mode at $corner"
+    exit 1
+  }
+  exit 0
 }
 
 # REPORTS

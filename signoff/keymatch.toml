@@ -48,6 +48,17 @@ needs = ["build/keymatch/final.v", "build/keymatch/final.spef", "build/keymatch_
 release = true
 
 [[fault]]
+name = "test_controls_one_period"
+build = "sed -i -f tests/cases/controls_one_period.sed scripts/flat_timing.tcl"
+command = """make flat_timing FLAT_MODES=controls FLAT_CORNERS=SS FLAT_TOP_NETLIST=build/keymatch/final.v \
+  FLAT_WAY_NETLIST=build/keymatch_way/final.v FLAT_TOP_SPEF=build/keymatch/final.spef \
+  FLAT_WAY_SPEF=build/keymatch_way/final.spef"""
+says = "controls SS scan_en setup wns_ps -"
+needs = ["build/keymatch/final.v", "build/keymatch/final.spef", "build/keymatch_way/final.v",
+  "build/keymatch_way/final.spef"]
+release = true
+
+[[fault]]
 name = "partition_moved"
 build = "sed -i -f tests/cases/top_moved_partition.sed build/keymatch/6_detail.def"
 command = "make -o build/keymatch/6_detail.def top_check"
