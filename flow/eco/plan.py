@@ -520,12 +520,16 @@ def main():
     refused = []
 
     # PLACES
-    # For a new register's cone, of the released nets of a signature and of equal preference, the
-    # one driven nearest the register's module is tried first, and the choice is kept for that
-    # module alone. Taken by name, the register file's copy of WAY_ENABLE took its reset term from
-    # an inverter 300 um down the spine, missed setup by 21 ps, and slowed the released reset
-    # paths there by its load. Changed released endpoints keep the order by name, since a choice
-    # made for one of them is shared by the others.
+    # For a new register's cone, of the released nets of a signature the one driven nearest the
+    # register's module is tried first, whatever its driver but a port, and the choice is kept
+    # for that module alone. Taken by name, the register file's copy of WAY_ENABLE took its
+    # reset term from an inverter 300 um down the spine, missed setup by 21 ps, and slowed the
+    # released reset paths there by its load. Taken by preference first, every new register took
+    # its reset term from the reset synchronizer's own output, whose added load slowed the
+    # released reset path into u_ingress.beat_valid by 12 ps, to -0.4 ps. A changed released
+    # endpoint's cone takes the net driven nearest the endpoint in the same way: taken by name,
+    # the result data's cone took key_ready from the port's own inverter at the west edge, 340
+    # um from the combiner, and missed setup by 16 ps.
     def place(cell):
         return release.cells[cell]["x"], release.cells[cell]["y"]
 
@@ -558,7 +562,7 @@ def main():
                 return 0
             dx, dy = place(driver[1])
             return abs(dx - x) + abs(dy - y)
-        return sorted(nets, key=lambda net: (preference(net), distance(net), net))[:CANDIDATES]
+        return sorted(nets, key=lambda net: (preference(net) == 3, distance(net), preference(net), net))[:CANDIDATES]
 
     # A released net of the same signature is used only once it is proved equal. The first few
     # candidates are tried in turn.
@@ -628,6 +632,7 @@ def main():
     for kind, name, pin, net in changed:
         if kind == "register" and release_cell(kind, name) is None:
             continue
+        here[0] = None if kind == "port" else endpoint_place(kind, name)
         source = release_net(net)
         if kind == "port":
             endpoint_lines.append(f"eco_port {brace(name)} {brace(source)}")
@@ -637,6 +642,7 @@ def main():
             endpoint_lines.append(f"eco_disconnect {brace(cell)} {pin}")
             endpoint_lines.append(f"eco_connect {brace(cell)} {pin} {brace(source)}")
             reconnected.append((("cell", cell, pin), release.pins[cell][pin][1], source))
+    here[0] = None
 
     # Nets first, then the new registers, so that every net and driver exists before its loads.
     commands = [f"eco_net {n}" for n in nets_made] + register_lines + cell_lines + endpoint_lines
