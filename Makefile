@@ -139,5 +139,5 @@ endif
 # marked for the release run too, then the BIST of every macro and the hand-off views. Run with -k
 # from a clean checkout; runs/release_1_1.rst records the result.
 release: SIGNOFF_FLAGS = --release
-release: signoff bist_macros handoff
+release: signoff bist_macros handoff view_clock_paths
 .PHONY: release

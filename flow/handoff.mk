@@ -98,6 +98,14 @@ handoff: $(keymatch_way_HANDOFF) $(keymatch_HANDOFF) $(HANDOFF)/keymatch/keymatc
 	@ls -l $(HANDOFF)/keymatch_way $(HANDOFF)/keymatch
 .PHONY: handoff
 
+# CLOCK INSERTION
+# The shortest and longest clock tree paths of the handed-off views, as doc/integration.rst gives
+# them (Clock).
+view_clock_paths: $(ECO_DIR)/abstract/keymatch.lef $(foreach corner,$(WAY_CORNERS),$(ECO_DIR)/abstract/keymatch_$(corner).lib) way_abstract
+	python3 scripts/view_clock_paths.py $(foreach corner,$(WAY_CORNERS),$(ECO_DIR)/abstract/keymatch_$(corner).lib) \
+	  $(foreach corner,$(WAY_CORNERS),$(WAY_ABSTRACT)/keymatch_way_$(corner).lib)
+.PHONY: view_clock_paths
+
 # FAULTY INPUTS
 # Each case changes one input of the chain files by its sed script in tests/cases, and the writer
 # or its cross-check must fail on it.
