@@ -8,19 +8,19 @@ keymatch,bench_load_end_ns,4151.68
 keymatch,bench_load_start_ns,951.68
 keymatch,bench_slots_per_update,0.821
 keymatch,bench_throughput_pct,100
-keymatch,cell_area_um2,4608.2
+keymatch,cell_area_um2,4380.47
 keymatch,core_area_um2,54530.7
 keymatch,die_area_um2,251159
 keymatch,excepted_endpoints,12
 keymatch,exceptions,10
-keymatch,hold_slack_ns,0.008622
+keymatch,hold_slack_ns,0.008437
 keymatch,max_delays_ns,0.64
 keymatch,period_ns,0.64
-keymatch,power_mw,420.219
-keymatch,setup_slack_ns,0.010972
-keymatch,synth_cells,12754
-keymatch,timed_endpoints,40069
-keymatch,wire_length_um,918508
+keymatch,power_mw,419.52
+keymatch,setup_slack_ns,0.010632
+keymatch,synth_cells,12762
+keymatch,timed_endpoints,40266
+keymatch,wire_length_um,914162
 keymatch-way_enable,bench_bist_cycles,5391
 keymatch-way_enable,bench_hit_pct,72
 keymatch-way_enable,bench_idle_end_ns,5583.36
@@ -30,19 +30,19 @@ keymatch-way_enable,bench_load_end_ns,4151.68
 keymatch-way_enable,bench_load_start_ns,951.68
 keymatch-way_enable,bench_slots_per_update,0.821
 keymatch-way_enable,bench_throughput_pct,100
-keymatch-way_enable,cell_area_um2,4624.76
+keymatch-way_enable,cell_area_um2,4400.8
 keymatch-way_enable,core_area_um2,54530.7
 keymatch-way_enable,die_area_um2,251159
 keymatch-way_enable,excepted_endpoints,12
 keymatch-way_enable,exceptions,10
-keymatch-way_enable,hold_slack_ns,0.008708
+keymatch-way_enable,hold_slack_ns,0.008667
 keymatch-way_enable,max_delays_ns,0.64
 keymatch-way_enable,period_ns,0.64
-keymatch-way_enable,power_mw,420.324
-keymatch-way_enable,setup_slack_ns,0.001852
-keymatch-way_enable,synth_cells,12836
-keymatch-way_enable,timed_endpoints,40165
-keymatch-way_enable,wire_length_um,922932
+keymatch-way_enable,power_mw,419.635
+keymatch-way_enable,setup_slack_ns,0.011729
+keymatch-way_enable,synth_cells,12876
+keymatch-way_enable,timed_endpoints,40362
+keymatch-way_enable,wire_length_um,917676
 keymatch_way,bench_bist_cycles,5391
 keymatch_way,bench_hit_pct,72
 keymatch_way,bench_idle_end_ns,5583.36
