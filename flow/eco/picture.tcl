@@ -46,17 +46,18 @@ gui::show {
     lappend ys $y
   }
 
-  # A white square marks each spare cluster.
+  # A white square marks each spare cluster. Its places are kept apart from the patch cells', which
+  # set the zoom below.
   dict for {cluster members} $clusters {
-    set xs {}
-    set ys {}
+    set member_xs {}
+    set member_ys {}
     foreach member $members {
       lassign [centre_um $member] x y
-      lappend xs $x
-      lappend ys $y
+      lappend member_xs $x
+      lappend member_ys $y
     }
-    add_label -position [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] -anchor center -color white -size 9 "\u25a0"
+    add_label -position [list [expr {[tcl::mathop::+ {*}$member_xs] / [llength $member_xs]}] \
+      [expr {[tcl::mathop::+ {*}$member_ys] / [llength $member_ys]}]] -anchor center -color white -size 9 "\u25a0"
   }
 
   # WHOLE TOP
