@@ -1,16 +1,16 @@
 Key-match integration notes
 ===========================
 
-These notes describe release 1.2, whose views ``make handoff`` writes. Release 1.2 gates each SRAM
-macro's clock with the macro's own chip enable inside the partition, and keeps the register
-``WAY_ENABLE`` (0x07) that release 1.1 (commit 8eb4bd1) added to release 1.0 (commit 6003ec3) as
-an ECO of its routed top, as ``plan.rst`` describes. The key-match subsystem is handed over as one hardened
-block, ``keymatch``, that contains eight copies of the hardened partition ``keymatch_way``. These
+These notes describe release 1.4, whose views ``make handoff`` writes. The key-match subsystem
+is handed over as one hardened block, ``keymatch``, that contains eight copies of the hardened
+partition ``keymatch_way``. Each partition gates each SRAM macro's clock with the macro's own chip
+enable, and both levels carry spare cells in their base layers. The top holds the register
+``WAY_ENABLE`` (0x07), added as an ECO of its routed layout, as ``plan.rst`` describes. These
 notes give what the chip needs to place, power, clock, time and test it. The outline, pins and
 bumps are those of release 1.0. The power, drop, slack and clock insertion figures below were
-measured on release 1.2's patched top and partition (``runs/release_1_2.rst``). Ports
-and behaviour are specified in ``interface.rst``, test access in ``test.rst``, and the budgets
-behind the figures below in ``plan.rst``.
+measured on release 1.4's patched top and partition (``runs/release_1_4.rst``). Ports and
+behaviour are specified in ``interface.rst``, test access in ``test.rst``, and the budgets behind
+the figures below in ``plan.rst``.
 
 Hand-off files
 --------------
@@ -19,14 +19,13 @@ Hand-off files
 its level (``keymatch`` or ``keymatch_way``). Only the top's files are needed to build the chip.
 The partition's stand beside them for flat timing and for checks at the partition level.
 
-The partition's files are release 1.2's own. The top's files are those of the
+The partition's files are release 1.4's own. The top's files are those of the
 patched top, built in ``build/keymatch_eco``, except the bump positions, which are release 1.0's
 because the bumps did not change. The scripts are in ``flow/way`` for the partition and
 ``flow/top`` for the top, whose final, abstract and parasitic stages run on the layout that
 ``flow/eco`` patched. The exception is ``scripts/scan_chains.py``, whose files are checked
 against ``scripts/scan_shift.tcl`` as ``test.rst`` describes. In the top's chain file, top chains
-2 and 4 now hold 742 flops each, because they carry the 16 flops of the two ``WAY_ENABLE``
-copies.
+1 and 4 hold 753 flops each, because they carry the 16 flops of the two ``WAY_ENABLE`` copies.
 
 =============================  ==========================  ==================  ====================
 File                           Content                     Written by          Script
@@ -96,10 +95,10 @@ bump of that rail at each. Sign-off's IR analysis feeds each bump at four points
 ==================================  ===================================================
 Figure                              Value
 ==================================  ===================================================
-Power at the workload, SS           420.3 mW: 42.6 mW in the top's cells and 47.2 mW
+Power at the workload, SS           419.6 mW: 40.7 mW in the top's cells and 47.4 mW
                                     in each partition, mostly the macros' flat allowance
-Static drop at the top              1.51% (VDD), 1.47% (VSS), against 2%
-Static drop inside a partition      0.37%, against 1%
+Static drop at the top              1.51% (VDD), 1.42% (VSS), against 2%
+Static drop inside a partition      0.26%, against 1%
 ==================================  ===================================================
 
 The 3% drop of the specification is shared as 2% at the top and 1% in a partition. The analysis
@@ -120,14 +119,14 @@ views give it as clock tree paths, over input slews of 0 to 261 ps:
 =======  ====================  ====================  ====================  ====================
 Corner   Top, shortest (ps)    Top, longest (ps)     Partition, shortest   Partition, longest
 =======  ====================  ====================  ====================  ====================
-SS       356 to 398            440 to 509            174 to 230            215 to 286
-TT       272 to 310            334 to 387            130 to 175            160 to 218
-FF       224 to 259            272 to 315            104 to 140            129 to 174
+SS       366 to 409            440 to 513            180 to 238            215 to 286
+TT       280 to 319            338 to 394            135 to 181            159 to 216
+FF       230 to 264            279 to 324            108 to 142            129 to 174
 =======  ====================  ====================  ====================  ====================
 
-The ranges span the views' whole table of input slews. The patched top's final stage puts the
-mean register arrival at 445 ps (SS), 331 ps (TT) and 268 ps (FF) behind a ``clk`` pin driven by a
-BUFx4 cell, with 41 ps of spread at SS.
+The ranges span the views' whole table of input slews (``make view_clock_paths``). The patched
+top's final stage puts the mean register arrival at 447 ps (SS), 334 ps (TT) and 270 ps (FF)
+behind a ``clk`` pin driven by a BUFx4 cell, with 44 ps of spread at SS.
 
 Port timing
 -----------
@@ -174,10 +173,11 @@ estimates.
 ===================================  ========================================================
 Figure                               Value
 ===================================  ========================================================
-Top's own sign-off                   setup +1.9 ps (SS), hold +8.7 ps (FF) (estimate)
-Partition's own sign-off             setup +8.4 ps (SS), hold +7.4 ps (FF) (estimate)
-Flat timing across both levels       setup +15.2 ps (SS), hold +1.7 ps (FF) in func, +15.9 /
-                                     +1.3 ps in bist (estimate)
+Top's own sign-off                   setup +11.7 ps (SS), hold +8.7 ps (FF) (estimate)
+Partition's own sign-off             setup +16.9 ps (SS), hold +7.7 ps (FF) (estimate)
+Flat timing across both levels       setup +21.2 ps (SS), hold +7.7 ps (FF) in func and in
+                                     bist (estimate)
+Test controls, flat, layout's rule   setup +7,303.7 ps (SS), hold +81.5 ps (FF)
 ===================================  ========================================================
 
 The margins are thin, so the chip's clock to the block should be balanced to the insertion above

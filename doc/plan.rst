@@ -351,13 +351,13 @@ The patched RTL is synthesized as release 1.0's top was, and ``make eco_route`` 
 Every released cell keeps its place and size, and the frozen check reports 0 moved and 0 resized.
 
 Each register group goes on the top chain nearest to it, just ahead of the nearest flop of that
-chain and behind any buffer on that flop's scan input. We expected the two copies at the west and
-east ends of the spine, but the decode's second stage and the register file both sit in the
-spine's west half. The decode copy was placed at x = 253 to 278 um and the register file's copy at
-x = 325 to 338 um of the 737 um die. The decode copy is on top chain 2 (``scan_in[50]``) and the
-register file's copy on top chain 4 (``scan_in[52]``). Each of the two now holds 742 flops and the
-other four top chains keep 734, so the shift length becomes 742 cycles. No scan wire crosses the
-spine, and since 742 is even, neither chain inverts.
+chain and behind any buffer on that flop's scan input. The decode's second stage and the register
+file both sit in the spine's west half. In release 1.4 the decode copy lies at x = 261 to 274 um
+and the register file's copy at x = 330 to 339 um of the 737 um die; the decode copy is on top
+chain 1 (``scan_in[49]``) and the register file's copy on top chain 4 (``scan_in[52]``). Each of
+the two holds 753 flops and the other four 745, 745, 745 and 744, so the shift length is 753
+cycles. No scan wire crosses the spine, and both chains, being of odd length, invert, as the
+chain report says.
 
 Spare cells
 -----------

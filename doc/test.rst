@@ -90,14 +90,14 @@ Level           Ports                               Chains
 ==============  ==================================  ==========================================
 way ``w``       ``scan_in[6w + i]``,                six chains, two of 590 flops and four of
                 ``scan_out[6w + i]``, ``i`` 0..5    589, 38 spare flops among them
-top             ``scan_in[48 + i]``,                six chains of 753, 752, 745, 745, 745 and
-                ``scan_out[48 + i]``, ``i`` 0..5    744 flops (``i`` = 3, 4, 0, 1, 2, 5), 64
+top             ``scan_in[48 + i]``,                six chains of 753, 753, 745, 745, 745 and
+                ``scan_out[48 + i]``, ``i`` 0..5    744 flops (``i`` = 1, 4, 0, 2, 3, 5), 64
                                                     spare flops among them
 ==============  ==================================  ==========================================
 
-The figures are those of release 1.3, from the patched top. Its spare cells (``plan.rst``, Spare
+The figures are those of release 1.4, from the patched top. Its spare cells (``plan.rst``, Spare
 cells) put two scan flops in each cluster, which the stitching takes like any register: 38 in each
-partition and 64 at the top. The 16 flops of the two ``WAY_ENABLE`` copies join top chains 3 and
+partition and 64 at the top. The 16 flops of the two ``WAY_ENABLE`` copies join top chains 1 and
 4, eight each. Release 1.2 had partition chains of 584 and 583 flops and top chains of 742 and 734.
 Chains of odd length invert, and the chain report says which. Each partition's chains are wired
 straight to top scan ports, through buffers and inverters that cancel, so all 54 chains shift in
