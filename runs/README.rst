@@ -409,6 +409,30 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - --
      - `release_1_3.rst`_
+   * - 33
+     - 47a7922
+     - keymatch and patched top
+     - release 1.4 tops: the insert length field's bit 7 masked and hashed, ``scan_en`` and ``test_mode`` timed with 15 periods in the top's layout (+7,303.7 / +81.5 ps through both levels); the way enable patch went from -16.2 ps to +10.8 ps over three builds once the planner took the released nets nearest where it uses them; sign-off PASS at both tops (``--record``)
+     - +11.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 75.9
+     - 37,804
+     - `release_1_4.rst`_
+   * - 34
+     - 47a7922
+     - all three
+     - release 1.4: ``make -k -j 2 release`` on a fresh clone beside the checkout, lock compared, one uninterrupted run of 108 minutes; SIGNOFF PASS under the release bars at the partition, the top and the patched top, final DEFs equal to the project's build; own checks, flat timing in four modes, equivalence, BIST and hand-off pass
+     - +11.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - --
+     - --
+     - `release_1_4.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst
@@ -423,3 +447,4 @@ Each record holds the report lines, the diagnosis and the fix.
 .. _bench_contract.rst: bench_contract.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _release_1_4.rst: release_1_4.rst
