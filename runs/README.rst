@@ -433,6 +433,18 @@ Each record holds the report lines, the diagnosis and the fix.
      - --
      - --
      - `release_1_4.rst`_
+   * - 35
+     - 47a7922
+     - keymatch_way
+     - DRC draws on release 1.4's partition, seeds 1 to 50 with the whole run: 234 of 252 windows (93%), no marker outside the stock rules
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `release_1_4.rst`_
 .. _way_input_registers.rst: way_input_registers.rst
 .. _way_channels.rst: way_channels.rst
 .. _top_first_placement.rst: top_first_placement.rst

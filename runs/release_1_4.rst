@@ -146,6 +146,24 @@ longer by the key inputs. Flat shift hold fell from +16.3 to +12.3 ps, on the sc
 the two spare flops of top cluster 12, which the rebuilt placement put next to each other; it holds
 against the 8 ps hold uncertainty.
 
+DRC beyond one draw
+-------------------
+
+Sign-off's deck checks 51 of the partition's 252 windows in a run and 518 of a top's 2,590, drawn
+by their content. ``make drc_draws_way`` ran seeds 1 to 50 on release 1.4's final partition GDS
+in the project's build (the same DEF as the release run's), two to seven at a time with two
+threads each, beside the release run and after it, and ``scripts/drc_draws.py`` gave with the
+whole run as seed 0::
+
+    keymatch_way: die 175.932 x 132.300 um in 18 x 14 windows
+    distinct windows checked: 234 of 252 (93%)
+    markers in rules that stock blocks do not break: none
+
+Every draw passed, with 23,268 to 25,853 markers in the rules that stock blocks break too, which
+are not judged. After 23 draws the cover was 199 windows (79%). The tops got no draw beyond their
+sign-off runs' 518 windows each (20%); the release run's took about an hour on six threads, and
+no further draw of a top was run.
+
 Release run
 -----------
 
@@ -193,9 +211,8 @@ Not run or not checked
 ----------------------
 
 * The partition was rebuilt by its flow and signed off again with figures equal to release 1.3's;
-  the DRC draws of release 1.3 (223 of 252 windows) ran on release 1.3's partition GDS, which was
-  not kept, so whether today's GDS equals it line for line was not compared. The rebuilt tops got
-  only their sign-off runs' 518 of 2,590 windows.
+  its GDS was not compared with release 1.3's, which was not kept. The rebuilt tops got only their
+  sign-off runs' 518 of 2,590 DRC windows each.
 * No bench drives ``scan_en`` and ``test_mode`` with a tester's timing, and no assertion checks
   the 10 ns rule on which their 15-period bound rests.
 * The macros have a typical-only timing view, so every slack through a macro is an estimate.

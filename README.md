@@ -8,115 +8,127 @@ hasher, the broadcast, the combiner, the configuration controller and the BIST c
 spine between them. Updates, register access and BIST arrive as configuration packets on the
 key bus and are answered on the result bus.
 
-![Routed top level of release 1.3: eight partitions (abstracts) around the spine, the way enable patch's cells in red and the spare clusters as white squares](doc/layout_top.png)
+![Routed top level of release 1.4: eight partitions (abstracts) around the spine, the way enable patch's cells in red and the spare clusters as white squares](doc/layout_top.png)
 
-The picture is release 1.3's patched top, drawn by `make pictures`. A red dot marks each of the
-way enable patch's 354 cells and a white square each of the top's 32 spare clusters. Most patch
-cells sit in the middle of the spine, which [doc/layout_eco_zoom.png](doc/layout_eco_zoom.png)
-shows without routing. The routed partition, with its 19 clusters marked, is in
-[doc/layout_way.png](doc/layout_way.png).
+The picture is release 1.4's patched top, drawn by `make pictures` on the layouts of commit
+47a7922. A red dot marks each of the way enable patch's 365 cells and a white square each of the
+top's 32 spare clusters. Most patch cells sit in the west half of the spine, which
+[doc/layout_eco_zoom.png](doc/layout_eco_zoom.png) shows without routing. The routed partition,
+with its 19 clusters marked, is in [doc/layout_way.png](doc/layout_way.png).
 
 ## Status
 
-**Release 1.3 is commit dd5926d.** It puts spare cells into the base layers of the partition and
-of the top, so that a change of function found after the base layers are made can be wired in
-metal and vias alone. Each cluster holds 17 cells (gates of ten kinds, two scan flops and its
-ties), with every input tied low and every gate output open. The partition holds 19 clusters
-(323 cells, 40.7 um2) and the top 32 (544 cells), placed beside the control units, along the logic
-rows and in the segment channels (doc/plan.rst, Spare cells). No logic cell lies more than
-27.4 um from a cluster with a free cell of each kind in the partition and 35.8 um at the top,
-against aims of 30 and 40 um. A trial on a copy of the routed partition wired an inverter pair of
-one cluster into a data net with four nets routed again on M1 to M3, and sign-off's frozen check
-of the base layers passed (doc/integration.rst, Metal-only changes). Both levels were rebuilt by
-their flows, and release 1.1's way enable ECO was applied again to the rebuilt top
-(runs/release_1_3.rst).
+**Release 1.4 is commit 47a7922.** It mends two faults of the top level and lays the top out
+again; the partition did not change. A refused insert with a length field of 128 to 255 now
+reports the bucket of its key masked and hashed with the whole 8-bit field, as doc/interface.rst
+(Commands, Hash) gives, where the top had cut the field to bits 6..0. The top's layout now times
+`scan_en` and `test_mode` with 15 functional periods (9.6 ns) for setup and at the launching edge
+for hold, as the partition's does, where it had left them without a setup bound; the final stage
+and flat timing report those paths, whose worst slack through both levels is +7,303.7 ps (setup,
+SS) and +81.5 ps (hold, FF) over 32,861 endpoints. The top was rebuilt by its flow, and release
+1.1's way enable ECO was applied again to it, with the patch planner now taking the released nets
+nearest where the patch uses them (runs/release_1_4.rst).
 
-`make -k -j 2 release` on a fresh clone of dd5926d, placed beside the project's checkout so that
-the lock was compared, built both levels and the patched top to GDS and gave SIGNOFF PASS under
-the release bars at the partition `keymatch_way` (30 checks, 9 release faults) and at the patched
-top `keymatch-way_enable` (32 checks, frozen and goals included, 1 release fault). The kernel's
-memory limit killed that run's top sign-off while other runs shared the machine; the same
-`signoff run signoff/keymatch.toml --release` was run again by hand in the clone and gave SIGNOFF
-PASS at `keymatch` (31 checks, 9 release faults). The patched top's own checks, flat timing and
-equivalence then ran in the clone and passed (runs/release_1_3.rst). The
-goals hold at 47.4 mW for the partition and 422.1 and 422.4 mW for the tops.
+`make -k -j 2 release SIGNOFF_JOBS=6` on a fresh clone of 47a7922, placed beside the project's
+checkout so that the lock was compared, built both levels and the patched top from their sources in
+one uninterrupted run of 108 minutes, with final DEFs equal line for line to those of the project's
+build, and gave SIGNOFF PASS under the release bars at the partition `keymatch_way` (30 checks, 9
+release faults), the top `keymatch` (31 checks, 10 release faults, among them
+`test_controls_one_period`) and the patched top `keymatch-way_enable` (32 checks, frozen and goals
+included, 1 release fault). Its own checks, flat timing in four modes, equivalence of all three
+final netlists, BIST of every macro (73 of 73) and the hand-off passed in the same run
+(runs/release_1_4.rst). The goals hold at 47.4 mW for the partition and 419.5 and 419.6 mW for the
+tops.
 
-The testbench and models of commit b15583a are locked and did not change. The open items are
-kept in `signoff/pending`, which the lock's list allows; the lock's `tb/pending` is not copied,
-since sign-off refuses both lists side by side.
+The testbench, reference model and ECO bench patches are the locked copies, whose `registers` run
+inserts every length field from 65 to 255; that run failed on the RTL top before the mend and
+passes with it. The open items are kept in `signoff/pending`, which the lock's list allows; the
+lock's `tb/pending` is not copied, since sign-off refuses both lists side by side. Commits after
+47a7922 change only documents, records and the picture script.
 
 Each release rebuilds from a clone of its own commit with `make -k -j 2 release`, placed beside
-the project's checkout so that the lock check finds the lock: release 1.2 from dc2d389 (per-macro
+the project's checkout so that the lock check finds the lock: release 1.3 from dd5926d (spare
+cells in both levels' base layers, runs/release_1_3.rst), release 1.2 from dc2d389 (per-macro
 clock gating, runs/release_1_2.rst), release 1.1 from 8eb4bd1 (the register `WAY_ENABLE`, a
 functional ECO of the routed top, runs/release_1_1.rst) and release 1.0 from 6003ec3
-(runs/release_1_0.rst). Their checkouts carry their own bench and limits.
+(runs/release_1_0.rst). Their checkouts carry their own bench and limits. No ECO script or patch
+became unneeded with release 1.4: the way enable patch (`eco/`, `flow/eco`) runs on its top in
+`make ci` and the release, and the metal-only trial (`flow/spare_eco`, `make spare_trial`) applies
+to its partition, which did not change; the trial was not run again.
 
 One target of the requirements is missed and stands in `signoff/pending`: updates confined to
 one way. Figures marked as estimates rest on the macros' typical-only timing view or on an
-activity estimate. The release 1.3 figures below come from the release run of dd5926d, and
-release 1.2's from runs/release_1_2.rst.
+activity estimate. The release 1.4 figures below come from the sign-off runs of 47a7922's layouts
+and its release run, and release 1.3's from runs/release_1_3.rst.
 
-| Target | Limit | Release 1.2 | Release 1.3 | Source |
+| Target | Limit | Release 1.3 | Release 1.4 | Source |
 |---|---|---|---|---|
-| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +8.4 ps, hold +7.4 ps (FF); patched top +1.9 / +8.7 ps; top +11.0 / +8.6 ps | partition +16.9 / +7.7 ps; patched top +6.7 / +7.4 ps; top +4.7 / +8.3 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
+| Clock | 640 ps (1.5625 GHz), SS 0.63 V 100 C, 5% OCV | partition setup +16.9 ps, hold +7.7 ps (FF); patched top +6.7 / +7.4 ps; top +4.7 / +8.3 ps | partition +16.9 / +7.7 ps; patched top +11.7 / +8.7 ps; top +10.6 / +8.4 ps; every mode | sign-off `slack` (estimate: typical-only macro view) |
 | Uncertainty | 20 ps setup, 8 ps hold | in every SDC | in every SDC | sign-off `sdc` |
 | Key input / result output delay | 290 / 255 ps | constrained and met | constrained and met | sign-off `sdc`, `slack` |
+| Test controls in layout | timed as the documents state | no setup bound at the top | 15 periods for setup, hold at the launching edge, at both levels; worst through both levels +7,303.7 / +81.5 ps | top final stage `9_final.controls.txt`, flat timing mode `controls` |
 | Latency, key-in to result-out | at most 16 cycles | 15 | 15 | bench, `FIGURE latency_cycles` |
-| Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, two slots each | the same (pending row `same_way_updates`) | bench `workload`, `same_way` |
-| Power at the workload (goal) | partition at most 50.0 mW, tops at most 445 mW | 47.22 mW; patched top 420.3 mW; top 420.2 mW | 47.37 mW; patched top 422.4 mW; top 422.1 mW | sign-off `power`, `goals` (estimate: typical-only macro view and flat macro allowance) |
-| SLVT share | at most 32% of cells | 0.0% | 0.0% (spares counted) | `make slvt_share` |
-| Idle standard-cell power | at most 15% of full load | 2.9% | 3.3% (spares included) | `make eco_own_checks` (estimate: way 0's activity for all eight) |
-| SRAM path setup slack | at least 25 ps, func and bist | 36.4 ps; macro gate enables 150.9 ps | 42.6 ps; macro gate enables 153.5 ps | `make sram_slack` (estimate) |
-| Macro input hold at FF | kept from release 1.2 | 15.2 ps | 14.5 ps | `make macro_clock_figures` (estimate) |
+| Throughput | one lookup per cycle, less one slot per update | met at 100% with updates to the ways in turn; **missed** for updates confined to one way, two slots each | the same (pending row `same_way_updates`) | bench `workload`, `same_way`; doc/interface.rst |
+| Power at the workload (goal) | partition at most 50.0 mW, tops at most 445 mW | 47.37 mW; patched top 422.4 mW; top 422.1 mW | 47.37 mW; patched top 419.6 mW; top 419.5 mW | sign-off `power`, `goals` (estimate: typical-only macro view and flat macro allowance) |
+| SLVT share | at most 32% of cells | 0.0% (spares counted) | 0.0% | `make slvt_share` |
+| Idle standard-cell power | at most 15% of full load | 3.3% (spares included) | 3.2% | `make eco_own_checks` (estimate: way 0's activity for all eight) |
+| SRAM path setup slack | at least 25 ps, func and bist | 42.6 ps; macro gate enables 153.5 ps | 42.6 ps; macro gate enables 153.5 ps | `make sram_slack` (estimate) |
+| Macro input hold at FF | kept from release 1.2 (15.2 ps) | 14.5 ps | 14.5 ps | `make macro_clock_figures` (estimate) |
 | BIST of 72 macros | under 10,000 cycles | 5,391 | 5,391 | bench, `FIGURE bist_cycles` |
 | BIST pass and fail per macro | a fail bit per macro, read by packet | 73 of 73 runs pass | 73 of 73 runs pass | `make bist_macros` |
-| Scan chains | at most 800 flops | 584 (partition), 742 (patched top) | 590, 753, with 38 and 64 spare flops | `make way_check eco_checks` |
-| Partition utilization | 62% | 61.7% placed, 63.3% routed | 61.9% placed, 63.5% routed, spares included | floorplan check, sign-off `placement` |
-| Spare cells | clusters in both levels' base layers | none | 19 clusters (323 cells) a partition, 32 (544) at the top; distance 27.4 um (aim 30) and 35.8 um (aim 40) | `make spare_checks spare_distance_way spare_distance_eco` |
-| Metal-only change | shown on a copy with the base layers frozen | -- | inverter pair wired in with 4 nets rerouted on M1 to M3; frozen, routing, drc, lvs, equiv and timing pass | `make spare_trial_signoff` |
+| Scan chains | at most 800 flops | 590 (partition), 753 (patched top), with 38 and 64 spare flops | the same | `make way_check eco_checks` |
+| Partition utilization | 62% | 61.9% placed, 63.5% routed, spares included | the same | floorplan check, sign-off `placement` |
+| Spare cells | clusters in both levels' base layers | 19 clusters (323 cells) a partition, 32 (544) at the top; distance 27.4 um (aim 30) and 35.8 um (aim 40) | the same clusters; distance 27.4 and 35.9 um | `make spare_checks spare_distance_way spare_distance_eco` |
+| Metal-only change | shown on a copy with the base layers frozen | inverter pair wired in with 4 nets rerouted on M1 to M3; frozen, routing, drc, lvs, equiv and timing pass | not run again (the partition did not change) | `make spare_trial_signoff` |
 | Channels between partitions | at most 12 um | 11.12 um | 11.12 um | `make top_check` |
-| Flat timing across both levels | closes with extracted parasitics | func +15.2 / +1.7 ps; bist +15.9 / +1.3 ps; shift hold +16.7 ps | func +6.6 / +2.0 ps; bist +6.6 / +3.0 ps; shift hold +16.3 ps | `make eco_flat_timing` |
-| Scan shift through every chain | chains shift, macros untouched | 54 chains, 806 cycles, 0 mismatches, 0 macro clock edges | 54 chains, 817 cycles, 0 mismatches, 0 macro clock edges, 368 spare flops among them | `make eco_own_checks` |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.37%; patched top 1.51% VDD, 1.47% VSS | partition 0.26%; patched top 1.46% VDD, 1.58% VSS | sign-off `ir` |
-| DRC windows checked | every window of the die | partition 228 of 252 (90%) in 45 draws; patched top 518 of 2,590 | partition 223 of 252 (88%) in 41 draws; patched top 518 of 2,590 | sign-off `drc`, `make drc_draws` |
+| Flat timing across both levels | closes with extracted parasitics | func +6.6 / +2.0 ps; bist +6.6 / +3.0 ps; shift hold +16.3 ps | func +21.2 / +7.7 ps; bist +21.2 / +7.7 ps; shift hold +12.3 ps; test controls +7,303.7 / +81.5 ps | `make eco_flat_timing` |
+| Scan shift through every chain | chains shift, macros untouched | 54 chains, 817 cycles, 0 mismatches, 0 macro clock edges, 368 spare flops among them | the same | `make eco_own_checks` |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.26%; patched top 1.46% VDD, 1.58% VSS | partition 0.26%; patched top 1.51% VDD, 1.42% VSS | sign-off `ir` |
+| DRC windows checked | every window of the die | partition 223 of 252 (88%) in 41 draws; patched top 518 of 2,590 | partition 234 of 252 (93%) in 51 runs; top and patched top 518 of 2,590 each | sign-off `drc`, `make drc_draws` |
 | Routing layers | partition M6, top M7 | met | met | floorplan checks, sign-off `routing` |
 | Outline | partition at most 23,280 um2, top at most 251,170 um2 | 175.93 x 132.30 um (23,275 um2); 737.10 x 340.74 um (251,159 um2) | the same | sign-off `goals` |
 | Global routing | no overflow | every final global route within what detailed routing can fill | the same | stage logs |
-| Sign-off | SIGNOFF PASS per level | partition, top and patched top PASS under the release bars | partition, top and patched top PASS under the release bars, with the lock compared | `make release` |
+| Sign-off | SIGNOFF PASS per level | partition, top and patched top PASS under the release bars, with the lock compared | partition, top and patched top PASS under the release bars in one uninterrupted release run, with the lock compared `make release` |
 
 ## Open items and limits
 
-- Missed: updates confined to one way under full lookup load take two slots each against one,
-  as doc/interface.rst (Updates and their ordering) gives: from the third on, every such update is
+- Missed: updates confined to one way under full lookup load take two slots each against one, as
+  doc/interface.rst (Updates and their ordering) gives: from the third on, every such update is
   refused once. The `same_way` run's bursts of 16 and 12 updates, whose idle cycles empty the
-  pending entries, take 1.82 slots each (0.821 refusals per accepted update, its
-  `FIGURE slots_per_update`). Each insert or delete needs a
-  read and a write of the single-port 256x64 fingerprint bank, which has no write mask and which
-  every lookup in every way reads. Pending entries with a bypass, write-back in a refused update's
-  own slot, and the interface's rule for ways taken in turn were tried; with the ways in turn the
-  workload runs at 100% (review findings V2 and C2 in doc/design_review.rst).
+  pending entries, take 1.82 slots each (0.821 refusals per accepted update, its `FIGURE
+  slots_per_update`). Each insert or delete needs a read and a write of the single-port 256x64
+  fingerprint bank, which has no write mask and which every lookup in every way reads. Pending
+  entries with a bypass, write-back in a refused update's own slot, and the interface's rule for
+  ways taken in turn were tried; with the ways in turn the workload runs at 100% (review findings
+  V2 and C2 in doc/design_review.rst).
 - The project's own final-netlist equivalence proof of the top runs with the checker's control
   rule off, because the rule cannot pair the inverted-storage flops that feed asynchronous clears
   (tools/tools.mk). Sign-off's own `equiv` check passes on the top without that setting.
 - No ATPG patterns have been generated; doc/test.rst gives the scan set-up and what the patterns
   for the logic around the macros must do.
-- Sign-off's deck checks a fifth of each level's windows in a run, weighted by their content.
-  On release 1.3's layouts 40 further draws covered 223 of the partition's 252 windows (88%,
-  against the aim of 90%), and the patched top got no draw beyond its release run's 518 of 2,590
-  windows (20%), since a draw of the top takes about three hours beside other runs. No marker lies
-  outside the rules that stock blocks break too, which are not judged (runs/release_1_3.rst). The
-  rest of the layout has not been checked by the deck.
-- The margins are thin, and some fell with the rebuild (runs/release_1_3.rst): the top's own
-  setup is +4.7 ps (release 1.2: +11.0) and flat func setup +6.6 ps (+15.2), both on the hasher's
-  input path from `u_ingress.beat_insert`, which synthesis met with 0 ps to spare; flat hold at
-  FF is +2.0 ps (func) on the top's key inputs, although the layout holds them to 12 ps more. The
-  partition (+16.9 ps) and the patched top (+6.7 ps) gained setup. The macros have a typical-only
-  timing view, so every slack through a macro is an estimate. The macro clock pins land -14 to
-  +7 ps from the partition's register mean at SS and -6 to +11 ps at FF; the branches are aimed
-  on the clock tree stage's estimate, and no rule bounds the final figure.
-- The way enable patch depends on the top's placement: on the tops that release 1.3 rebuilt it
-  came out between -100 and +9 ps before the planner took near reset taps for the new registers
-  and clocked them at the mean arrival. A later rebuild of the top may need the patch tuned again.
+- Sign-off's deck checks a fifth of each level's windows in a run, weighted by their content. On
+  release 1.4's partition, seeds 1 to 50 of `make drc_draws_way` with the whole run covered 234 of
+  its 252 windows (93%, against the aim of 90%). The rebuilt top and patched top got only their
+  sign-off runs' 518 of 2,590 windows (20%): a draw of the top takes about an hour on six threads,
+  and none was run. No marker lies outside the rules that stock blocks break too, which are not
+  judged (runs/release_1_4.rst). The rest of the layout has not been checked by the deck.
+- The margins are thin. The top's own setup is +10.6 ps and the patched top's +11.7 ps, on the key
+  inputs into `u_ingress.key_bytes`; flat timing's setup is +21.2 ps, on the broadcast's paths into
+  the partitions' key pipes, and its hold +7.7 ps, inside a partition, as the partition's own
+  (runs/release_1_4.rst). Flat shift hold fell from +16.3 to +12.3 ps, on the scan link between the
+  two spare flops of top cluster 12. The macros have a typical-only timing view, so every slack
+  through a macro is an estimate. The macro clock pins land -14 to +7 ps from the partition's
+  register mean at SS and -6 to +11 ps at FF; the branches are aimed on the clock tree stage's
+  estimate, and no rule bounds the final figure.
+- The way enable patch depends on the top's placement. On release 1.4's rebuilt top the patch as
+  released at 1.3 came out at -16.2 ps and then -0.4 ps before the planner took, of the released
+  nets that it may reuse, the one driven nearest where the patch uses it, whatever its driver
+  (runs/release_1_4.rst); release 1.3's tops had ranged from -100 to +9 ps. A later rebuild of the
+  top may need the patch tuned again.
+- The top's and the partition's layouts give `scan_en` and `test_mode` 15 functional periods for
+  setup, on the rule that they change at least 10 ns ahead of the edge that takes them
+  (doc/test.rst, Scan). No bench drives them with a tester's timing and no assertion checks that
+  rule, so the bound rests on the tester's program keeping it.
 - The metal-only method was tried once, on the partition, with an inverter pair. No change at the
   top and no change that uses a spare flop has been tried.
 - The `WAY_ENABLE` cases run inside release 1.0's bench runs, since sign-off allows 12, and the
@@ -157,12 +169,13 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make eco_equivalence`, `make eco_checks`, `make eco_own_checks`, `make eco_flat_timing` | the patched top's equivalence with the patched RTL, its flow checks, own checks and flat timing |
 | `make final_equivalence` | final netlists with scan against the RTL |
 | `make own_checks` | scan shift, four-state reset, SLVT share, idle power, SRAM path slack |
-| `make flat_timing` | both levels timed flat with extracted parasitics |
+| `make flat_timing` | both levels timed flat with extracted parasitics, in func, bist and shift mode and in mode controls (the paths from `scan_en` and `test_mode` as layout times them) |
 | `make signoff` | every level and the ECO from a clean build to GDS, the sign-off command on all three configurations, the own checks and flat timing (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make release` | `make signoff` under the release bars (release faults included), `make bist_macros` and `make handoff`; run with `-k` from a clean checkout |
+| `make release` | `make signoff` under the release bars (release faults included), `make bist_macros`, `make handoff` and `make view_clock_paths`; run with `-k` from a clean checkout |
 | `make bist_macros` | BIST of the RTL top with a stuck bit in each of the 72 macros in turn, and once with none |
 | `make model` | model checks of the update protocol (installs rumur) |
 | `make pictures` | the layout pictures in doc/ |
+| `make view_clock_paths` | the clock insertion ranges of the handed-off views, as doc/integration.rst gives them |
 | `make handoff` | the release's views: GDS, netlist, abstract, Liberty and SPEF per corner, constraints of each mode and scan chains of the partition and of the patched top, and the top's bump positions, in `build/handoff`; `make chain_cases` shows the chain writer failing on faulty inputs |
 | `make power_breakdown` | power by macro pin, cell class and top unit, and the macros' duty, from the sign-off runs in `build/signoff` (runs/power_breakdown.rst) |
 | `make macro_clock_figures` | the macro clock pins against the register mean at SS and FF, and the slack out of, into and in front of the macros, from the partition's sign-off run |
